@@ -226,11 +226,11 @@ rising edge. The SDRAM clock lags ``sdram_clk`` by P, and Tc is the delay from
 * Read hold: (P + Tc,min + T + tOH + trace + input pad) - nT - hold - skew.
 
 The SDRAM registers a command at its first clock edge after the launch, still
-within the same ``sdram_clk`` cycle. Read data leaves the SDRAM tAC after the
-edge that is CL cycles later and is captured n = 2 edges after that edge's own
-cycle begins. The controller must therefore find the data of a read launched
-at edge k in the input registers after edge k + CL + 2 (k + 5 at CAS
-latency 3).
+within the same ``sdram_clk`` cycle. A read's first word is valid at the SDRAM
+edge CL cycles later, having left the SDRAM tAC after the edge before it. That
+word is captured n = 2 edges after the ``sdram_clk`` cycle of the earlier edge
+begins. The controller must therefore find the data of a read launched at edge
+k in the input registers after edge k + CL + 1 (k + 4 at CAS latency 3).
 
 The script tries every lag on the PLL's phase step (one eighth of the 600 MHz
 VCO period, 0.208 ns) and each n from 1 to 3, with one n for both grades and

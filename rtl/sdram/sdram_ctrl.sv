@@ -17,7 +17,7 @@ module sdram_ctrl #(
   parameter int INIT_WAIT      = 24000,
   parameter int INIT_REFRESHES = 8,
   parameter int RESTART_WAIT   = 16,
-  parameter int READ_LATENCY   = CAS + 3
+  parameter int READ_LATENCY   = CAS + 4
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -424,7 +424,11 @@ module sdram_ctrl #(
     end
   end
 
-  // Read beat tags, delayed to meet the data
+  // Read beat tags, delayed to meet the data. A read leaves the I/O cells
+  // three cycles after it is chosen, its first word leaves the SDRAM tAC after
+  // the SDRAM's edge CL - 1 later, and the 198 degree clock lag plus the board
+  // puts that word into the input cells a further two edges on (I/O timing
+  // budget, SDRAM at 120 MHz). The tags follow it by READ_LATENCY + 1 cycles.
   localparam int TAG_DELAY = READ_LATENCY - 1;
   typedef struct packed {
     logic               valid;

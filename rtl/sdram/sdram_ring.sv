@@ -16,7 +16,7 @@ module sdram_ring #(
   parameter int INIT_WAIT      = 24000,
   parameter int INIT_REFRESHES = 8,
   parameter int RESTART_WAIT   = 16,
-  parameter int READ_LATENCY   = CAS + 3,
+  parameter int READ_LATENCY   = CAS + 4,
   parameter int FIFO_BITS      = 11,
   parameter bit BANK_AWARE     = 1'b1
 ) (

@@ -5,7 +5,7 @@
 module tb_sdram_ring;
 
   parameter bit  BANK_AWARE = 1'b1;
-  parameter real PHASE_NS   = 2.0;
+  parameter real PHASE_NS   = 4.583;
 
   localparam real SDRAM_PERIOD = 1000.0 / 120.0;
   localparam real CORE_PERIOD  = 1000.0 / 75.0;
@@ -80,10 +80,44 @@ module tb_sdram_ring;
     .ring_offset, .ring_epoch, .ring_end, .sdram_ready
   );
 
+  // Board delays, grade 8 mid figures of the I/O timing budget. The clock
+  // lag was chosen with them, so reads land a cycle early without them.
+  localparam realtime CLOCK_DELAY  = 0.74ns + 2.00ns + 0.25ns;
+  localparam realtime OUTPUT_DELAY = 1.02ns + 2.00ns + 0.25ns;
+  localparam realtime INPUT_DELAY  = 0.25ns + 0.95ns;
+
+  logic        chip_clk = 1'b0, chip_cke = 1'b0, chip_cs_n = 1'b1;
+  logic        chip_ras_n = 1'b1, chip_cas_n = 1'b1, chip_we_n = 1'b1;
+  logic [1:0]  chip_ba;
+  logic [12:0] chip_a;
+  logic [3:0]  chip_dqm;
+  wire  [31:0] chip_dq;
+  logic [31:0] dq_to_chip;
+  logic [31:0] dq_to_fpga;
+  logic [3:0]  chip_drive_late = '0;
+
+  always @(sdram_clk_o) chip_clk <= #(CLOCK_DELAY) sdram_clk_o;
+  always @(sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a,
+           sdram_dqm, sdram_dq) begin
+    {chip_cke, chip_cs_n, chip_ras_n, chip_cas_n, chip_we_n} <= #(OUTPUT_DELAY)
+        {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
+    {chip_ba, chip_a, chip_dqm} <= #(OUTPUT_DELAY) {sdram_ba, sdram_a, sdram_dqm};
+    dq_to_chip <= #(OUTPUT_DELAY) sdram_dq;
+  end
+  always @(chip_dq, u_model.drive_enable) begin
+    dq_to_fpga <= #(INPUT_DELAY) chip_dq;
+    chip_drive_late <= #(INPUT_DELAY) u_model.drive_enable;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_dq
+    assign chip_dq[8 * i +: 8] = u_model.drive_enable[i] ? 8'bz : dq_to_chip[8 * i +: 8];
+    assign sdram_dq[8 * i +: 8] = chip_drive_late[i] ? dq_to_fpga[8 * i +: 8] : 8'bz;
+  end
+
   sdram_model #(.T_POWER_UP(100.0e3)) u_model (
-    .clk(sdram_clk_o), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
-    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .addr(sdram_a),
-    .dqm(sdram_dqm), .dq(sdram_dq)
+    .clk(chip_clk), .cke(chip_cke), .cs_n(chip_cs_n), .ras_n(chip_ras_n),
+    .cas_n(chip_cas_n), .we_n(chip_we_n), .ba(chip_ba), .addr(chip_a),
+    .dqm(chip_dqm), .dq(chip_dq)
   );
 
   // Results
