@@ -6,36 +6,37 @@ cells (``emmc_io``). The engine takes the lane's decompressed bytes through a
 4 KiB dual-clock write FIFO and writes them to the part in 8-bit HS SDR mode
 at 52 MHz. You bring the part up yourself, one command at a time, through the
 engine's registers. Once the part is in transfer state with an 8-bit bus, you
-program a start sector and a sector count and start the bulk write, and the
+program a start sector and a sector count and start the bulk write. The
 engine then issues every CMD23 and CMD25, sends the data blocks and checks
 each CRC status token and busy period without help.
 
-The engine runs on ``emmc_clk`` (52 MHz) with its register block and the
-write side of the FIFO on ``core_clk`` (75 MHz). It has these parts:
+The engine runs on ``emmc_clk`` (52 MHz). Its register block and the write
+side of the FIFO run on ``core_clk`` (75 MHz). It has these parts:
 
 * a register block on ``core_clk`` with the register slave port of the
-  specification;
+  specification,
 * the write FIFO, 1,024 words of 32 bits in two EBRs, which also holds the
-  512 bytes of EXT_CSD after a CMD8;
+  512 bytes of EXT_CSD after a CMD8,
 * the card clock generator, which makes 400 kHz, 26 MHz and 52 MHz with clock
-  enables;
+  enables,
 * the command path, which sends 48-bit commands with their CRC7 and receives
-  48-bit and 136-bit responses;
+  48-bit and 136-bit responses,
 * the data path, which sends blocks on eight lines with a CRC16 per line,
-  reads the CRC status token and waits out busy on DAT0, and receives one
-  block on one or eight lines;
+  reads the CRC status token, waits out busy on DAT0 and receives one block on
+  one or eight lines,
 * the control sequencer, which executes your requests, runs the bulk write
-  and stops the socket on an error or a pull.
+  and stops the socket on an error or a pull,
+* card detect, a two-flop synchronizer and a debounce counter.
 
 Card clock and I/O timing
 -------------------------
 
 The card clock leaves through an ``ODDRX1F`` clocked by ``emmc_clk_pin``, the
-copy of ``emmc_clk`` that leads it by the phase the eMMC I/O budget sets
-(about 90°). No clock is divided in the fabric. The generator counts
-``emmc_clk`` cycles and hands the ODDR a two-bit pattern (D0, D1) for every
-cycle, so the pattern crosses into the phase copy as a same-clock path with
-the phase included.
+copy of ``emmc_clk`` that leads it by 2.885 ns (54°). The eMMC I/O budget
+document sets that lead. No clock is divided in the fabric. The generator
+counts ``emmc_clk`` cycles and hands the ODDR a two-bit pattern (D0, D1) for
+every cycle, so the pattern crosses into the phase copy as a same-clock path
+with the lead included.
 
 .. list-table:: Card clock modes
    :header-rows: 1
@@ -63,14 +64,15 @@ the phase included.
 
 CMD and DAT are bidirectional, so their input, output and enable registers
 sit in the I/O cells on ``emmc_clk``, one clock per cell. Outputs are launched
-on the falling edge of ``emmc_clk``, which puts a quarter period between the
-launch and the card's rising edge at 52 MHz. Inputs are captured on the rising
-edge of ``emmc_clk``. A bit that the card drives after its clock edge *n* is
-in the input register two ``emmc_clk`` cycles after the cycle in which the
-engine presented bit *n*. At 400 kHz the engine instead samples in the last
-``emmc_clk`` cycle before the next card edge, which leaves the slow open-drain
-rise of CMD most of a card clock to settle. The engine ignores a line in the
-card clocks in which it drove the line itself.
+on the falling edge of ``emmc_clk``. At 52 MHz that is half a period less the
+lead (6.73 ns) before the card's next rising edge. Inputs are captured on the
+rising edge of ``emmc_clk``. At 52 and 26 MHz a bit that the card drives
+after its clock edge *n* is in the input register two ``emmc_clk`` cycles
+after the cycle in which the engine presented bit *n*. At 400 kHz the engine
+instead samples in the last ``emmc_clk`` cycle before the next card edge,
+which leaves the slow open-drain rise of CMD most of a card clock to settle.
+The engine ignores a line in the card clocks in which it drove the line
+itself.
 
 Note that nextpnr times the falling-edge output registers as if they were
 clocked on the rising edge. The route into each of them must therefore be
@@ -112,19 +114,30 @@ RESPONSE0 to RESPONSE3 are then valid and stay so until the next request.
      - transmission bit, index field 111111, end bit
      - RESPONSE0 holds the OCR
 
-After a short response RESPONSE1 to RESPONSE3 have no meaning. Set
-COMMAND.DATA_READ with CMD8 to receive the 512 EXT_CSD bytes on the bus width
-in CONFIG.WIDTH8. The receiver is armed when the command starts, because the
-data may begin before the response ends. The bytes land in the write FIFO's
-RAM, so the engine refuses a read while the FIFO holds data. Set
-COMMAND.OPEN_DRAIN for CMD1, CMD2 and CMD3, and the engine then drives CMD only
+After a short response RESPONSE1 to RESPONSE3 have no meaning. They hold
+bits left over from the command that was sent and from earlier responses.
+
+Set COMMAND.DATA_READ with CMD8 to receive the 512 EXT_CSD bytes on the bus
+width in CONFIG.WIDTH8. The receiver is armed when the command starts,
+because the data may begin before the response ends. The bytes land in the
+write FIFO's RAM, so the engine refuses a read while the FIFO holds data. Set
+COMMAND.OPEN_DRAIN for CMD1, CMD2 and CMD3. The engine then drives CMD only
 low and leaves the high bits to the board pull-up.
 
-The engine keeps at least 8 card clocks between the end of a response, or of
-a command with no response, and the next command (NRC and NCC). It waits
-80 card clocks for a response start bit, which covers NCR of 64 clocks and
-NID of 5. For an R1b it watches DAT0 for 8 card clocks after the end bit and,
-if the card shows busy, waits for DAT0 to rise.
+The card must see at least eight idle clocks on CMD before every command
+(NCC after a command, NRC after a response). The command path
+(``GAP_CLOCKS`` in ``emmc_command.sv``) counts eight card clocks from the
+release of CMD after a command with no response or a response time-out.
+After a response it counts nine, from the cycle after it has checked the end
+bit. In the card model the shortest gap is nine idle clocks, both after a
+command and after a response, and in the bulk write at 52 MHz CMD25 follows
+the CMD23 response after 13 (Gap listing run).
+
+The engine waits 80 card clocks for a response start bit (``RESPONSE_WAIT``
+in ``emmc_command.sv``), which covers NCR of 64 clocks and NID of 5. For an
+R1b it samples DAT0 for nine card clocks after the response
+(``OBSERVE_CLOCKS`` in ``emmc_data.sv`` counts from 0 to 8) and, if the card
+shows busy, waits for DAT0 to rise.
 
 The engine sends write commands only in the bulk write. Never issue CMD24 or
 CMD25 through COMMAND, because no data would follow.
@@ -132,20 +145,24 @@ CMD25 through COMMAND, because no data would follow.
 Registers
 ---------
 
-Offsets are word addresses within the socket's eMMC block. Every register
-resets to the value shown on a core reset or a lane reset. The emmc_clk side
-reads COMMAND, ARGUMENT, CONFIG, BUSY_TIMEOUT, START_SECTOR and SECTOR_COUNT
-while a request is in flight, so a write to any of them while STATUS.CMD_BUSY
-is set is ignored and sets STATUS.WRITE_IGNORED. A write that arrives in the
-same cycle as the end of a request is treated the same way, because CMD_BUSY
-is still set in that cycle. START_SECTOR and SECTOR_COUNT also ignore writes
-while STATUS.BULK_RUNNING is set.
+The registers document, section eMMC engine, is the reference for every
+field. The engine's block starts at byte offset 0x100 of the socket's lane
+block, so word *w* sits at lane offset 0x100 + 4\ *w*. Every register resets
+to the value shown (``emmc_regs.sv``) on a core reset or a lane reset.
+
+The emmc_clk side reads COMMAND, ARGUMENT, CONFIG, BUSY_TIMEOUT,
+START_SECTOR and SECTOR_COUNT while a request is in flight. A write to any of
+them, or to BULK, while STATUS.CMD_BUSY is set is ignored and sets
+STATUS.WRITE_IGNORED. A write that arrives in the same cycle as the end of a
+request is treated the same way, because CMD_BUSY is still set in that cycle.
+START_SECTOR and SECTOR_COUNT also ignore writes while STATUS.BULK_RUNNING is
+set.
 
 .. list-table:: Register map
    :header-rows: 1
    :widths: 8 16 8 12 56
 
-   * - Offset
+   * - Word
      - Name
      - Access
      - Reset
@@ -167,13 +184,14 @@ while STATUS.BULK_RUNNING is set.
      - 0
      - [1:0] CLOCK, [4] WIDTH8, [8] POWER, [12] CARD_RESET (RST_n low).
        Every write sends the configuration to the engine. Turning POWER on
-       while STATUS.CARD_PRESENT is clear is refused.
+       while STATUS.CARD_PRESENT is clear is refused. A read returns the
+       value last written, even when the engine refused it.
    * - 0x03
      - BUSY_TIMEOUT
      - RW
      - 1000
-     - [15:0] busy and read data time-out in milliseconds, sent with every
-       request.
+     - [15:0] busy and read data time-out in milliseconds, taken with every
+       request. A value of 0 ends every busy and read wait at once.
    * - 0x04
      - START_SECTOR
      - RW
@@ -186,12 +204,12 @@ while STATUS.BULK_RUNNING is set.
      - Sectors in the bulk write, also given to the lane's output stage.
    * - 0x06
      - BULK
-     - W
+     - WO
      - 0
      - Writing [0] = 1 starts the bulk write. Reads 0.
    * - 0x07
      - STATUS
-     - RO, W1C
+     - RO, [16] W1C
      - live
      - [0] CMD_BUSY, [1] CARD_PRESENT, [2] POWER, [3] CLOCK_ON,
        [4] BULK_RUNNING, [5] BULK_DONE, [6] STOPPED, [7] ERROR, [8] ABORTED,
@@ -208,7 +226,7 @@ while STATUS.BULK_RUNNING is set.
      - RESPONSE0 to RESPONSE3
      - RO
      - 0
-     - Response of the last command, see the response types.
+     - Response of the last command that ran, see the response types.
    * - 0x0D
      - ERROR_CODE
      - RO
@@ -222,18 +240,19 @@ while STATUS.BULK_RUNNING is set.
    * - 0x80 to 0xFF
      - EXT_CSD
      - RO
-     - none
+     - undefined
      - Word *n* holds EXT_CSD bytes 4\ *n* to 4\ *n* + 3, byte 4\ *n* in
        bits 7:0. Valid after a CMD8 with DATA_READ and until the lane writes
-       to the FIFO. A read takes three cycles.
+       to the FIFO. A read takes three ``core_clk`` cycles.
 
 STATUS is a set of synchronized copies of emmc_clk state and reaches the
 register block a few ``core_clk`` cycles late. R1_ERROR reports any card
-status bit in the mask 0xFDF98080. RESULT.REFUSED means the request was not
-executed, or was cut short by a pull. The engine refuses a command with the
-power or the clock off, a bulk write without power, clock, an 8-bit bus or a
-nonzero count, every request during a bulk write and every request once it
-has stopped.
+status bit in the mask 0xFDF98080 (``R1_ERROR_MASK`` in ``emmc_pkg.sv``) of
+an R1 or R1b response. RESULT.REFUSED means the request was not executed, or
+was cut short by a pull. The engine refuses a command with the power or the
+clock off, a bulk write without power, clock, an 8-bit bus or a nonzero
+count, every request during a bulk write and every request once it has
+stopped.
 
 Bring-up
 --------
@@ -317,22 +336,28 @@ Bulk write
 
 Write START_SECTOR and SECTOR_COUNT, then BULK = 1, and wait for CMD_BUSY to
 clear. BULK_DONE from an earlier write is cleared by then. The engine splits
-the count into chunks of at most 65,535 blocks and for each chunk sends
-CMD23 with the chunk's block count and CMD25 with its first sector. It checks
-both R1 responses, including the card status mask. It then sends the chunk's
-blocks, each one only when the FIFO holds all 128 of its words. No CMD12 is
-needed because the count was set in advance. BULK_DONE is set when the last
-block's busy period has ended.
+the count into chunks of at most ``MAX_CHUNK`` (65,535) blocks and for each
+chunk sends CMD23 with the chunk's block count and CMD25 with its first
+sector. It checks both R1 responses, including the card status mask. It then
+sends the chunk's blocks, each one only when the FIFO holds all 128 of its
+words. No CMD12 is needed because the count was set in advance. BULK_DONE is
+set when the last block's busy period has ended.
+
+The next sector, the sectors left and the blocks written in the chunk are
+kept as bit-serial counters in a 32 × 3 distributed RAM. The engine steps
+them in 32 ``emmc_clk`` cycles after each block, while the next block is
+already on the bus, and sends CMD23 and CMD25 arguments straight from them.
 
 For each block the engine sends the start bit on all eight lines, 512 bytes
 (byte *k* of the image on DAT7 to DAT0 in clock *k*, bytes in the FIFO's
 little-endian order), one CRC16 per line and the end bit. It then releases the
-lines and expects the CRC status token on DAT0 within 16 card clocks. A token
-other than 010 fails the write. In the first card clock after the token the
-card shows busy by holding DAT0 low. With no busy the next start bit follows
-two clocks after the token, which is the minimum write gap. Otherwise the
-engine waits for DAT0 to rise, with BUSY_TIMEOUT as the limit, and then leaves
-at least two clocks before the next start bit.
+lines and expects the CRC status token on DAT0 within 16 card clocks
+(``TOKEN_WAIT`` in ``emmc_data.sv``). A token other than 010 fails the write.
+In the first card clock after the token the card shows busy by holding DAT0
+low. With no busy the next start bit follows two clocks after the token,
+which is the minimum write gap. Otherwise the engine waits for DAT0 to rise,
+with BUSY_TIMEOUT as the limit, and then leaves at least two clocks before
+the next start bit.
 
 Bus arithmetic
 --------------
@@ -362,13 +387,19 @@ At 52 MHz on eight lines the bus carries 52 MB/s. The implemented block takes
    * - Total
      - 539
 
-That gives 512 × 52 MHz / 539 = 49.395 MB/s of data. The engine sees the
-busy sample two clocks after the card drives it, which is just in time to
-send the next start bit in the following clock, so the gap stays at the
-protocol minimum. The requirement keeps the external figure of about 540
-clocks and 49.3 MB/s, and the implemented timing meets it. Each chunk adds
-about 220 clocks for CMD23, CMD25 and their responses, which is negligible at
-65,535 blocks a chunk. Card busy time comes on top of all of this.
+That gives 512 × 52 MHz / 539 = 49.395 MB/s of data, which the rate test
+measures exactly (see Verification). The engine sees the busy sample two
+clocks after the card drives it, which is just in time to send the next start
+bit in the following clock, so the gap stays at the protocol minimum. The
+requirements keep the external figure of about 540 clocks and 49.3 MB/s, and
+the implemented timing meets it.
+
+Each chunk boundary adds 252 card clocks for the counter step, CMD23, CMD25,
+their responses and the gaps between them. The figure comes from the
+chunk-limit-4 rate line of the Test suite run, (153,860 − 256 × 539) / 63
+boundaries, with a card model that answers after NCR = 2 clocks. A card that answers later adds its
+extra NCR twice. At 65,535 blocks a chunk the cost is 7 parts per million.
+Card busy time comes on top of all of this.
 
 Time-outs
 ---------
@@ -382,21 +413,29 @@ Time-outs
    * - Response start bit
      - 80 card clocks
      - RESULT.RESPONSE_TIMEOUT, stop with EMMC_RESPONSE
-   * - CMD8 data start bit
+   * - CMD8 data start bit, counted from the command start
      - BUSY_TIMEOUT ms
      - RESULT.DATA_TIMEOUT, stop with EMMC_RESPONSE
    * - CRC status start bit
      - 16 card clocks
      - stop with EMMC_CRC_STATUS
-   * - Busy after a block or an R1b
+   * - Busy after an R1b
+     - BUSY_TIMEOUT ms
+     - RESULT.BUSY_TIMEOUT, stop with EMMC_BUSY_TIMEOUT
+   * - Busy after a block
      - BUSY_TIMEOUT ms
      - stop with EMMC_BUSY_TIMEOUT
    * - Card detect debounce
-     - 65,536 ``emmc_clk`` cycles (1.26 ms)
+     - ``DEBOUNCE_CYCLES``, 65,536 ``emmc_clk`` cycles (1.26 ms)
      - CARD_PRESENT changes
+   * - Stop window
+     - twice the debounce, 131,072 ``emmc_clk`` cycles (2.52 ms)
+     - the stop is reported
 
-A CRC or format error in the response to one of your commands only sets its
-RESULT bit, and you may retry. In the bulk write every response error stops
+A millisecond is ``MS_CYCLES`` (52,000) ``emmc_clk`` cycles. A CRC or format
+error in the response to one of your commands, an R1 error bit or a bad CRC
+on a CMD8 block only sets its RESULT bit, and you may retry. In the bulk
+write every response error, including a card status bit in the mask, stops
 the engine with EMMC_RESPONSE.
 
 Errors, removal and recovery
@@ -404,14 +443,16 @@ Errors, removal and recovery
 
 The engine stops at its first error. Stopping turns the socket power off,
 stops the card clock and puts CLK, CMD, DAT and RST_n at high impedance, all
-at once. The engine then waits up to two debounce periods (2.52 ms) for card
-detect. If the card is gone by then, the code is CARD_REMOVED rather than the
-time-out or missing token that the pull caused. ERROR_CODE and ERROR_SECTOR
-then hold the code and the sector, STATUS.STOPPED and STATUS.ERROR are set,
-and the lane sees ``error``, ``error_code`` and ``error_sector``. The sector is
-the block in flight, or the first sector of the chunk for a CMD23 or CMD25
-error. A pull while the socket is powered but idle stops the engine with
-CARD_REMOVED at once.
+within two ``emmc_clk`` cycles. The engine then waits up to the stop window
+for card detect. If the card is gone by then, the code is CARD_REMOVED rather
+than the time-out or missing token that the pull caused. ERROR_CODE and
+ERROR_SECTOR then hold the code and the sector, STATUS.STOPPED and
+STATUS.ERROR are set, and the lane sees ``error``, ``error_code`` and
+``error_sector``. In a bulk write the sector is the block in flight, or the
+first sector of the chunk for a CMD23 or CMD25 error. For a stop outside a
+bulk write it has no meaning. Once card detect shows the pull while the
+socket is powered, the engine stops with CARD_REMOVED at once, whether it is
+idle or writing.
 
 .. list-table:: Error codes
    :header-rows: 1
@@ -437,6 +478,12 @@ engine waiting for a full block, which a lane reset also clears.
 Resets
 ------
 
+The engine has three reset inputs. ``core_rst`` is the core domain's reset,
+``lane_rst`` is this lane's own reset from its lane reset sequencer, and
+``emmc_rst`` is the eMMC domain's reset. A core reset reaches the engine only
+on ``core_rst``, because the sequencer's output carries the lane's own reset
+alone.
+
 .. list-table:: Each reset alone
    :header-rows: 1
 
@@ -444,21 +491,35 @@ Resets
      - Effect on the engine
    * - ``core_rst``
      - The register block and the FIFO's write side restart. The emmc_clk side
-       enters reset at once and leaves it two cycles after ``core_rst`` ends,
-       so an open bulk write is aborted, the socket is powered off and both
-       FIFO pointers restart. STATUS.ABORTED records the abort until the
-       next bulk write or lane reset.
+       enters reset at once and leaves it two ``emmc_clk`` cycles after
+       ``core_rst`` ends. An open bulk write is therefore aborted, the socket
+       is powered off and both FIFO pointers restart. STATUS.ABORTED records an
+       abort until the next bulk write, a lane reset or an emmc reset. Card
+       detect keeps running, and ``lane_rst_ack`` stays low.
+   * - ``lane_rst``
+     - Everything in the engine restarts except card detect. ``lane_rst`` is
+       registered on ``core_clk`` before its synchronizer, because it reaches
+       an asynchronous reset input and the sequencer decodes it from its
+       state. The emmc_clk side therefore enters reset one ``core_clk`` cycle
+       after ``lane_rst`` rises. ``lane_rst_ack`` follows the emmc_clk side's
+       reset two ``core_clk`` cycles later. STATUS.ABORTED is cleared. Hold
+       ``lane_rst`` until ``lane_rst_ack`` is set.
    * - ``emmc_rst``
      - The emmc_clk side returns to idle with the card clock stopped, the
-       socket power off and the outputs at high impedance. The FIFO pointers
-       keep their values so that both ends stay coherent. Write CONFIG again,
-       or reset the lane before the next image.
-   * - ``lane_rst``
-     - Everything in the engine restarts except card detect. Hold
-       ``lane_rst`` until ``lane_rst_ack`` is set.
+       socket power off and the outputs at high impedance. Card detect starts
+       again from an empty socket, so CARD_PRESENT stays clear for one
+       debounce period. The register block keeps its values, and a request
+       written during the reset runs when the reset ends. The FIFO pointers
+       keep their values so that both ends stay coherent. A block cut short
+       leaves the read pointer inside it, so reset the lane before the next
+       image.
 
 No port accepts a transfer while its side is in reset. ``reg_ready`` and
 ``wf_ready`` are low, and both work in the first cycle after the reset ends.
+During an emmc reset alone the core-side ports stay open. At the top level
+the register fabric answers IN_RESET for the eMMC registers of every socket
+while the emmc domain is in reset, and of one socket while its lane reset
+runs.
 
 Clock-domain crossings
 ----------------------
@@ -472,12 +533,21 @@ Clock-domain crossings
      - Method
    * - core_clk
      - emmc_clk
-     - Write FIFO write pointer
-     - Gray code, two-flop synchronizer
+     - Whole blocks written to the write FIFO (write pointer bits 10:7)
+     - Gray code, two-flop synchronizer. The emmc_clk side reads only whole
+       128-word blocks, so it needs no finer pointer.
+   * - core_clk
+     - emmc_clk
+     - Write FIFO empty, used only to refuse a DATA_READ
+     - Two-flop synchronizer
    * - emmc_clk
      - core_clk
-     - Write FIFO read pointer
+     - Write FIFO read pointer, 11 bits in words
      - Gray code, two-flop synchronizer
+   * - core_clk
+     - emmc_clk
+     - Image bytes
+     - Dual-port RAM, read only below the synchronized block count
    * - core_clk
      - emmc_clk
      - Request and its held fields (command, configuration, sectors)
@@ -488,7 +558,7 @@ Clock-domain crossings
      - Four-phase handshake, held data captured once ``ack`` is synchronized
    * - emmc_clk
      - core_clk
-     - Status bits
+     - Eight status bits
      - Two-flop synchronizer each
    * - emmc_clk
      - core_clk
@@ -500,8 +570,8 @@ Clock-domain crossings
      - Dual-port RAM, read only after the command's handshake
    * - core_clk
      - emmc_clk
-     - ``core_rst`` and ``lane_rst``
-     - Reset synchronizer, asynchronous assert and synchronous release
+     - ``core_rst`` and the registered ``lane_rst``
+     - Reset synchronizer each, asynchronous assert and synchronous release
    * - emmc_clk
      - core_clk
      - Lane reset acknowledgement
@@ -513,12 +583,15 @@ Clock-domain crossings
    * - emmc_clk
      - emmc_clk_pin
      - Card clock pattern into the ODDR
-     - Same-clock path with the phase included
+     - Same-clock path with the lead included, 16.35 ns from launch to the
+       next ``emmc_clk_pin`` edge (the clock and reset plan)
 
-Every crossing register ends in ``_meta`` or ``_sync``, except the output
-register of the RAM that holds EXT_CSD. The held fields wait
-at least two destination cycles before they are used, so their routed skew
-must stay below the shorter of the two periods (13.3 ns).
+Every crossing register ends in ``_meta`` or ``_sync``, except the two output
+registers of the FIFO's RAM (``head`` on emmc_clk and ``window_data`` on
+core_clk). The held fields wait at least two destination cycles before they
+are used, so their routed skew must stay below the shorter of the two periods
+(13.3 ns). In the engine runs of the Timing run the longest routed path
+between the two clocks is 3.01 ns at both grades.
 
 Ports
 -----
@@ -528,16 +601,24 @@ Ports
 
    * - Parameter
      - Default
+     - Range
      - Meaning
    * - ``MAX_CHUNK``
      - 65535
+     - 1 to 65,535
      - Blocks per CMD23
    * - ``DEBOUNCE_CYCLES``
      - 65536
-     - Card detect debounce in ``emmc_clk`` cycles
+     - 2 to 131,071
+     - Card detect debounce in ``emmc_clk`` cycles. The stop window is twice
+       this and has its own limit of 262,143.
    * - ``MS_CYCLES``
      - 52000
+     - 2 to 262,143
      - ``emmc_clk`` cycles per millisecond
+
+Lint and synthesis stop with an error for a value outside its range. The
+counters are 18-bit LFSRs, and CMD23 carries at most 65,535 blocks.
 
 .. list-table:: emmc_engine ports
    :header-rows: 1
@@ -553,7 +634,7 @@ Ports
    * - ``lane_rst``, ``lane_rst_ack``
      - in, out
      - core_clk
-     - Lane reset and its acknowledgement
+     - This lane's own reset and its acknowledgement
    * - ``reg_valid``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ready``, ``reg_rdata[31:0]``
      - in, in, in, in, out, out
      - core_clk
@@ -647,89 +728,152 @@ to a behavioural card model (``tb/emmc/emmc_card_model.sv``). The model
 answers CMD0, CMD1, CMD2, CMD3, CMD6, CMD7, CMD8, CMD9, CMD12, CMD13, CMD23 and
 CMD25 with correct CRC7, and checks every command's CRC7, the state sequence
 (idle, ready, ident, stby, tran, data, rcv, prg), the clock period for its mode
-(400 kHz until CMD3, 26 MHz until HS_TIMING), at least 8 clocks between
-commands, NWR before every data block and the eight CRC16s of each block. It
-keeps written sectors in a sparse store, answers the CRC status token, holds
-busy for a set number of clocks or forever, can inject a negative token, and
-can be pulled. It can also corrupt one response CRC or one read block CRC,
-and it writes its store to a file on request. The testbench also counts every card clock in which both sides
-drive a line. The pytest wrapper ``tests/rtl_emmc/test_emmc.py`` builds and
-runs it.
+(400 kHz until CMD3, 26 MHz until HS_TIMING), at least 8 idle clocks before
+every command, NWR before every data block and the eight CRC16s of each block.
+It keeps written sectors in a sparse store, answers the CRC status token,
+holds busy for a set number of clocks or forever, can inject a negative token,
+and can be pulled. It can also corrupt one response CRC or one read block CRC,
+and it writes its store to a file on request. The testbench also counts every
+card clock in which both sides drive a line. A second testbench
+(``tb/emmc/emmc_control_tb.sv``) drives the control sequencer alone and checks
+every CMD23 count and CMD25 sector at chunk limits of 3 and 65,535.
+
+The figures in this section come from these runs of the current RTL.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Command
+   * - Test suite
+     - ``python3 -m pytest -q tests/rtl_emmc`` (Verilator 5.046, Yosys 0.69)
+   * - Long rate
+     - the chunk-limit-65,535 testbench with ``+rate_sectors=16384``, which
+       ``test_rate`` runs under ``BUBUPO_FULL=1``
+   * - Gap listing
+     - the chunk-limit-4 testbench with ``+strict_gap=14``, run on its own so
+       that every gap under 14 clocks is printed
+   * - Synthesis
+     - ``yosys -p 'read_slang <rtl/common/lane_pkg.sv and rtl/emmc/*.sv in the
+       order of timing.sh> ; synth_ecp5 -nowidelut -top emmc_engine'``
+   * - Synthesis by module
+     - the same with ``read_slang --best-effort-hierarchy`` and
+       ``synth_ecp5 -noflatten``
+   * - Timing
+     - ``tests/rtl_emmc/timing.sh`` (nextpnr-ecp5 0.11.1, static placer),
+       which ``test_timing_runs`` runs under ``BUBUPO_FULL=1``
 
 .. list-table:: Results
    :header-rows: 1
 
    * - Check
      - Result
-   * - Bring-up with both EXT_CSD reads, bulk writes over several chunks (chunk limit 4), with busy, at 26 MHz
-     - pass, data compared sector by sector
-   * - A response and an EXT_CSD block with a bad CRC
-     - pass, flagged in RESULT, the engine keeps running
-   * - Negative CRC status, busy time-out, pull mid-write, response time-out, pull while idle, each followed by a lane reset and a new write
-     - pass, code and sector as expected
-   * - Lane, core and emmc resets alone in mid-write, with an access in the first cycle after each
-     - pass
-   * - Card output delay 13.7 ns and 2.0 ns
-     - pass, no violation and no bus conflict
-   * - Rate, 16,384 sectors at 52 MHz with no busy
-     - 539 clocks a block, 49,395,176 bytes/s
-   * - Rate, 256 sectors (CI)
-     - 539 clocks a block, 49,395,176 bytes/s
-   * - Checks on bad input (a wrong expected byte, a card that needs 14 clocks between commands)
-     - both runs fail as they must
+     - Run
+   * - Lint of ``emmc_engine`` and ``emmc_io`` with ``-Wall``
+     - clean
+     - Test suite
+   * - Bring-up with both EXT_CSD reads, bulk writes over several chunks (chunk limit 4), with busy, at 26 MHz, bad response and read CRCs, negative CRC status, busy time-out, pull mid-write, response time-out, pull while idle, each error followed by a lane reset and a new write
+     - 235 passed, 0 failed, data compared sector by sector, no card model violation and no bus conflict
+     - Test suite, card output delay 13.7 ns and 2.0 ns
+   * - Lane, core and emmc resets alone in mid-write, with an access in the first cycle after each, ABORTED after the core reset
+     - pass, in the same runs
+     - Test suite
+   * - Bulk sequencer, chunk limits 3 and 65,535
+     - 50 passed and 48 passed, 0 failed
+     - Test suite
+   * - Rate, 256 sectors, chunk limit 65,535
+     - 539 clocks every block, 49,395,176 bytes/s
+     - Test suite
+   * - Rate, 16,384 sectors, chunk limit 65,535
+     - 539 clocks every block, 49,395,176 bytes/s
+     - Long rate
+   * - Rate, 256 sectors, chunk limit 4
+     - 539 clocks every block, 44,298,349 bytes/s, 252 clocks a chunk boundary
+     - Test suite
+   * - Shortest idle gap before a command
+     - 9 clocks after a response, 9 after a command
+     - Gap listing
+   * - Size within the ceilings of ``tests/rtl_emmc/test_emmc_size.py``
+     - 1,106 LUT4 equivalents of 1,150, 1,106 flip-flops of 1,200, 2 EBRs
+     - Test suite
+   * - Checks on bad input: a wrong expected byte, a card that needs 14 clocks between commands, a wrong expected CMD25 sector, an engine of 1,599 LUT4 equivalents and 1,571 flip-flops
+     - all fail as they must (226 passed 9 failed, 158 violations, 46 passed 4 failed, two size faults)
+     - Test suite
 
-.. list-table:: Timing, out of context (core_clk at 100 MHz, emmc_clk at 70 MHz)
+The rate tests print these lines. The first pair is from the Test suite run,
+the second from the Long rate run.
+
+.. code-block:: text
+
+   [tb] rate: block period 539 to 539 clocks, 49.395 MB/s per block at 52 MHz
+   [tb] rate: 131072 bytes in 137984 clocks, 49.395 MB/s of data (49395176 bytes/s), chunk limit 65535
+   [tb] rate: block period 539 to 539 clocks, 49.395 MB/s per block at 52 MHz
+   [tb] rate: 8388608 bytes in 8830976 clocks, 49.395 MB/s of data (49395176 bytes/s), chunk limit 65535
+
+.. list-table:: Timing with core_clk constrained to 100 MHz and emmc_clk to 70 MHz, Timing run
    :header-rows: 1
 
    * - Grade
-     - emmc_clk Fmax
-     - core_clk Fmax
-     - Routes into the falling-edge registers
+     - Engine, emmc_clk Fmax
+     - Engine, core_clk Fmax
+     - One socket, emmc_clk Fmax
+     - One socket, core_clk Fmax
+     - Longest route into a falling-edge register
    * - 8
-     - 142.2 MHz
-     - 162.9 MHz
-     - at most 3.49 ns
+     - 113.11 MHz
+     - 157.75 MHz
+     - 106.73 MHz
+     - 170.65 MHz
+     - 3.48 ns
    * - 7
-     - 128.3 MHz
-     - 138.2 MHz
-     - at most 3.83 ns
+     - 96.61 MHz
+     - 138.70 MHz
+     - 98.88 MHz
+     - 146.95 MHz
+     - 4.02 ns
 
-The routes into the falling-edge registers come from one socket placed with
-its pins, which uses 10 I/O logic cells (CLK and nine lines) and reaches
-120.1 MHz on emmc_clk at grade 8 and 103.2 MHz at grade 7. The budget for
-those routes is 6.14 ns, half the 70 MHz period less 1.0 ns. The routed
-delay of every crossing is at most 4.7 ns, below the 13.3 ns bound.
+The engine run places the engine alone, out of context, with its ports
+registered. The socket run places one socket with its pins on bank 6, which uses 10 I/O logic cells
+(CLK and nine lines). The budget for the routes into the falling-edge
+registers is 6.14 ns, half the 70 MHz period less 1.0 ns. The card clock
+pattern reaches the ODDR in at most 1.70 ns, well inside its 16.35 ns.
 
-.. list-table:: Resources of one engine
+.. list-table:: Resources of one engine, Synthesis run
    :header-rows: 1
 
    * - Resource
      - Synthesized
      - Plan's estimate
    * - LUTs
-     - 1,599 (1,275 LUT4 and 162 carry cells of two LUTs)
+     - 1,106 LUT4 equivalents (1,028 LUT4 and 39 carry cells of two LUTs)
      - 900
+   * - Distributed RAM
+     - 2 ``TRELLIS_DPR16X4`` (the bulk counters)
+     -
    * - Flip-flops
-     - 1,571
+     - 1,106
      -
    * - EBRs
      - 2
      - 2
 
-The sequencer and the data path take about 440 LUTs each, the register
-block and its read multiplexer 318, the command path 195 and the FIFO
-pointers 146. Most of the flip-flops hold the request, the responses and the
-synchronized copies of both.
+The engine is 23% over the plan's 900 LUTs. Synthesized with its hierarchy
+kept (Synthesis by module run), the register block and its read multiplexer
+take 407 LUT4 equivalents, the sequencer 322, the data path 204, the command
+path 151, the FIFO pointers 97, the clock generator 22, card detect 10 and
+the top level 9. Those sum to 1,222 because no logic is shared across module
+boundaries. Most
+of the flip-flops hold the request fields, the responses and their copies on
+the other side of each crossing (353 in the register block, 256 in the
+sequencer).
 
-CI runs the lint, both testbench runs, the 256-sector rate, the checks on bad
-input and the synthesis check that the FIFO takes two EBRs. The
-16,384-sector rate and the place-and-route runs need ``BUBUPO_FULL=1``.
+CI runs the lint, both testbench runs, the 256-sector rate, the sequencer
+testbench, the size check and the checks on bad input. The 16,384-sector rate
+and the timing runs need ``BUBUPO_FULL=1``.
 
 The ODDR is modelled with no whole-cycle latency. A latency of *L* cycles in
 the real cell would move every card edge *L* cycles later, which adds 2\ *L*
 clocks to each turnaround, and so to the block period, but never shortens a
-gap. At 26 MHz the data changes in the cycle of the card's rising edge, so a
-whole-cycle error still leaves a quarter period of setup. The I/O budget
-against a real part, the card's busy start on the first clock after the
-token, and the open-drain rise time of CMD on the board are not checked
-here.
+gap. The I/O budget against a real part, the card's busy start on the first
+clock after the token, the card's real NCR and the open-drain rise time of CMD
+on the board are not checked here.

@@ -229,10 +229,13 @@ module emmc_command
           end
         end
 
-        // Hold the bus idle count back one cycle behind the end bit
+        // Start the bus idle count one card clock late. With the board delays
+        // of the top-level testbench the card saw only seven idle clocks
+        // between the response's end bit and the next start bit, and it
+        // needs eight.
         CHECK: begin
           done  <= 1'b1;
-          count <= '0;
+          count <= 8'hFF;
           state <= IDLE;
         end
 

@@ -296,7 +296,7 @@ module emmc_control
   localparam logic [17:0] STOP_END = lfsr_after(STOP_WINDOW - 1);
 
   if (MS_CYCLES < 2 || MS_CYCLES > 262143 || STOP_WINDOW < 2 || STOP_WINDOW > 262143) begin : gen_range
-    $error("MS_CYCLES and STOP_WINDOW must be from 2 to 262143");
+    $error("MS_CYCLES and STOP_WINDOW (twice DEBOUNCE_CYCLES) must be from 2 to 262143");
   end
 
   logic [17:0] ticks;

@@ -587,6 +587,19 @@ module emmc_card_model #(
     power_up();
   end
 
+  // Reset on power loss or a pull even when the clock stops at the same time,
+  // as it does when the engine resets
+  always @(negedge power, posedge pulled) begin
+    if (state != S_IDLE || rx_active || write_phase != W_IDLE) begin
+      power_up();
+      edge_count        = 0;
+      last_card_end     = -100;
+      last_host_end     = -100;
+      last_data_ready   = 0;
+      host_command_last = 1'b1;
+    end
+  end
+
   // Card edge: sample, advance, choose what to drive until the next edge
   always @(posedge clk) begin
     logic       cmd_sample;
