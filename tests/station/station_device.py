@@ -7,7 +7,7 @@ import struct
 from bubupo import regmap
 from bubupo.bvx import decode
 from bubupo.regmap import BOARD, EMMC, LANE
-from bubupo.station import client as messages
+from bubupo.transport import messages
 from bubupo.status import Status
 
 WINDOW = 4 * 1024 * 1024
@@ -85,10 +85,10 @@ class Device:
     def receive(self, message):
         if not message:
             return
-        if message[0] == messages.TYPE_DATA and len(message) >= 16:
+        if message[0] == messages.MessageType.DATA and len(message) >= 16:
             self.station_known = True
             self.data(message)
-        elif message[0] == messages.TYPE_REG_REQ:
+        elif message[0] == messages.MessageType.REG_REQ:
             self.station_known = True
             self.registers(message)
 
@@ -98,7 +98,7 @@ class Device:
 
     def ack_message(self, lane):
         flags = messages.FLAG_ENDED if lane.ended else 0
-        return struct.pack("!BBBBIIIBB2x", messages.TYPE_ACK, 0, lane.socket, lane.tag,
+        return struct.pack("!BBBBIIIBB2x", messages.MessageType.ACK, 0, lane.socket, lane.tag,
                            lane.expected & 0xFFFF_FFFF, lane.release & 0xFFFF_FFFF,
                            lane.status_offset, lane.status, flags)
 
@@ -161,7 +161,7 @@ class Device:
         else:
             return
 
-        reply = struct.pack("!BBHIB3x", messages.TYPE_REG_RSP, count, sequence, session, flags)
+        reply = struct.pack("!BBHIB3x", messages.MessageType.REG_RSP, count, sequence, session, flags)
         failed = False
         for index in range(count):
             word, value = struct.unpack_from("!II", message, 8 + 8 * index)

@@ -10,7 +10,7 @@ import station_card as card_model
 from station_sim import Bench
 from bubupo.bvx import blocks, decode
 from bubupo.regmap import EMMC
-from bubupo.station import client as host
+from bubupo.transport import messages
 from bubupo.station.program import Plan
 from bubupo.status import Status
 
@@ -111,7 +111,7 @@ def test_window_closes_and_periodic_ack_reopens_it():
         if lane.status == Status.RUNNING and state["closed_at"] is None:
             lane.paused = True
             if not bench.client.sendable(1) and stream_state.base == stream_state.next and \
-                    stream_state.next - stream_state.release > host.WINDOW - host.PAYLOAD:
+                    stream_state.next - stream_state.release > messages.RING_WINDOW - messages.PAYLOAD:
                 state["closed_at"] = now
                 state["sent_at_close"] = stream_state.sent
                 state["acks_at_close"] = stream_state.acks
@@ -130,7 +130,7 @@ def test_window_closes_and_periodic_ack_reopens_it():
     assert state["resumed"] - state["reopened"] < 100e-6 + 2 * 20e-6 + 30e-6
     assert reports[1].ok
     check_lane(bench, 1, stream, len(image) // 512)
-    assert bench.device.max_window <= host.WINDOW
+    assert bench.device.max_window <= messages.RING_WINDOW
     assert bench.device.window_full > 0
     assert bench.device.dropped["window"] == 0
 
@@ -226,13 +226,23 @@ def test_register_timeout_fails_only_its_socket():
 def test_device_not_answering():
     stream, sectors = case("transitions_all")
     bench = Bench(cards={0: card_model.Card(), 1: card_model.Card()})
-    bench.down.drop_next = lambda message: message[0] == host.TYPE_REG_RSP
+    bench.down.drop_next = lambda message: message[0] == messages.MessageType.REG_RSP
     reports = program(bench, [Plan(0, stream, sectors), Plan(1, stream, sectors)])
     print(f"gave up after {bench.clock.time * 1e3:.1f} ms, {bench.device.executed} requests executed, "
           f"{bench.device.replays} replays")
     for report in reports.values():
         assert "no reply after 20 tries" in report.message
     assert bench.device.executed == 2 and bench.device.replays == 2 * 19
+
+
+def test_stream_without_any_ack_is_lost():
+    stream, sectors = case("transitions_all")
+    bench = Bench(cards={0: card_model.Card()})
+    bench.down.drop_next = lambda message: message[0] == messages.MessageType.ACK
+    reports = program(bench, [Plan(0, stream, sectors)], limit=4.0)
+    print(f"given up at {bench.clock.time * 1e3:.1f} ms: {reports[0].message}")
+    assert "no ACK for 1 s, the stream is lost" in reports[0].message
+    assert not reports[0].ok
 
 
 def test_lane_that_never_finishes_is_reported():
@@ -264,11 +274,17 @@ def test_driven_through_a_frame_pipe():
     down = Wire(clock, inbox.append)
     device = Device(engines, clock, down.send)
     up = Wire(clock, device.receive)
-    link = SimpleNamespace(send=up.send, receive=lambda: inbox.pop(0) if inbox else None)
+    sent_at = []
+
+    def send(message):
+        sent_at.append(clock.time)
+        up.send(message)
+
+    link = SimpleNamespace(send=send, receive=lambda: inbox.pop(0) if inbox else None)
     station = attach(link, clock=clock, log=print, room=lambda: 2)
     stream, sectors = case("transitions_all")
     station.add(Plan(2, stream, sectors))
-    while not station.done and clock.time < 1.0:
+    while not station.done and clock.time < 2.0:
         down.flush(clock.time)
         wake = station.service(link)
         up.flush(clock.time)
@@ -276,5 +292,8 @@ def test_driven_through_a_frame_pipe():
         clock.time += 10e-6
         assert wake >= clock.time - 10e-6
     report = station.reports()[0]
+    print(f"first frame at {sent_at[0] * 1e3:.3f} ms, done at {clock.time * 1e3:.3f} ms")
     assert report.ok, report.summary()
     assert bytes(device.lanes[2].consumed) == stream
+    # The station process keeps the link quiet for its first second
+    assert messages.QUIET_TIME - 10e-6 <= sent_at[0] < messages.QUIET_TIME + 20e-6

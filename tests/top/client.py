@@ -12,7 +12,9 @@ class SimClient(HostClient):
     for example held on the link for the end of a reset."""
 
     def __init__(self, send, clock, rng, log):
-        super().__init__(send, clock, rng=rng, log=log)
+        # Start past the 1 s quiet time, which would take hours to simulate.
+        # The device has just powered up, so no earlier session can answer.
+        super().__init__(send, clock, rng=rng, log=log, started=clock() - 1.0)
         self.history = []
         self.paused = set()
         self.intervals = {}

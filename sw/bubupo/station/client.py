@@ -1,88 +1,18 @@
-"""Host client: go-back-N streams and register requests"""
+"""Host client for the station runner"""
 
-import random
-import struct
 from dataclasses import dataclass, field
 
-WINDOW = 4 * 1024 * 1024
-PAYLOAD = 1024
-SEND_LIMIT = 128 * 1024
-RETRANSMIT = 0.002
-PROBE_AFTER = 0.002
-STREAM_LOST = 1.0
-REQUEST_TIMEOUT = 0.005
-REQUEST_TRIES = 20
-OPERATIONS = 32
+from ..transport.client import StationClient
+from ..transport.messages import (FLAG_NEW_SESSION, FLAG_REPLAY, PAYLOAD, Data, MalformedMessage,
+                                  MessageType, Operation, RegRequest, RegResponse, parse)
 
-TYPE_DATA, TYPE_ACK, TYPE_REG_REQ, TYPE_REG_RSP = 1, 2, 3, 4
-FLAG_END = 1
-FLAG_ENDED = 1
-FLAG_NEW_SESSION = 1
-FLAG_REPLAY = 2
-IDLE, RUNNING = 0x00, 0x01
+__all__ = ["PAYLOAD", "HostClient", "Request", "data_message", "parse_reply", "reg_request"]
 
-
-# Messages
-
-def data_message(socket, tag, offset, payload, end):
-    return struct.pack("!BBBBIH6x", TYPE_DATA, FLAG_END if end else 0, socket, tag,
-                       offset & 0xFFFF_FFFF, len(payload)) + bytes(payload)
-
-
-def reg_request(sequence, session, operations):
-    if not 1 <= len(operations) <= OPERATIONS:
-        raise ValueError(f"{len(operations)} operations in one request")
-    message = struct.pack("!BBHI", TYPE_REG_REQ, len(operations), sequence & 0xFFFF, session)
-    for address, write, value in operations:
-        if address & 3 or not 0 <= address < 1 << 24:
-            raise ValueError(f"register address 0x{address:X}")
-        message += struct.pack("!II", address | (0x8000_0000 if write else 0), value if write else 0)
-    return message
-
-
-@dataclass
-class Ack:
-    socket: int
-    tag: int
-    expected: int
-    release: int
-    status_offset: int
-    status: int
-    ended: bool
-
-
-def parse_ack(message):
-    if len(message) != 20 or message[0] != TYPE_ACK:
-        return None
-    _, _, socket, tag, expected, release, offset, status, flags = struct.unpack("!BBBBIIIBB2x", message)
-    return Ack(socket, tag, expected, release, offset, status, bool(flags & FLAG_ENDED))
-
-
-def parse_reply(message):
-    if len(message) < 12 or message[0] != TYPE_REG_RSP:
-        return None
-    _, count, sequence, session, flags = struct.unpack_from("!BBHIB", message)
-    if len(message) != 12 + 8 * count:
-        return None
-    statuses = [message[12 + 8 * i] for i in range(count)]
-    values = [struct.unpack_from("!I", message, 16 + 8 * i)[0] for i in range(count)]
-    return sequence, session, flags, statuses, values
-
-
-def ahead(a, b):
-    """Offset a is after offset b, by the sign of the 32-bit difference."""
-    difference = (a - b) & 0xFFFF_FFFF
-    return difference != 0 and difference < 0x8000_0000
-
-
-# State
 
 @dataclass
 class Request:
     operations: list
     sequence: int = 0
-    tries: int = 0
-    sent_at: float = 0.0
     done: bool = False
     error: str = ""
     flags: int = 0
@@ -91,87 +21,104 @@ class Request:
     values: list = field(default_factory=list)
 
 
-@dataclass
-class Stream:
-    socket: int
-    tag: int
-    data: bytes
-    base: int = 0
-    next: int = 0
-    release: int = 0
-    timer: float = 0.0
-    last_ack: float = 0.0
-    probed: float = 0.0
-    sent_top: int = 0
-    status: int = IDLE
-    status_offset: int = 0
-    ended: bool = False
-    finished: bool = False
-    lost: bool = False
-    sent: int = 0
-    resent: int = 0
-    acks: int = 0
-    moved_back: int = 0
+def data_message(socket, tag, offset, payload, end):
+    return Data(socket, tag & 0xFF, offset, bytes(payload), end).pack()
+
+
+def reg_request(sequence, session, operations):
+    return RegRequest(session, sequence, tuple(Operation(*operation) for operation in operations)).pack()
+
+
+def reply_fields(reply):
+    flags = (FLAG_NEW_SESSION if reply.new_session else 0) | (FLAG_REPLAY if reply.replay else 0)
+    return flags, [result.status for result in reply.results], [result.value for result in reply.results]
+
+
+def parse_reply(message):
+    """(sequence, session, flags, statuses, values) of a REG_RSP, or None."""
+    try:
+        reply = parse(message)
+    except MalformedMessage:
+        return None
+    if not isinstance(reply, RegResponse):
+        return None
+    return (reply.sequence, reply.session, *reply_fields(reply))
 
 
 class HostClient:
-    def __init__(self, send, clock, session=None, rng=None, log=print):
+    """The transport's station client in the runner's shape. The runner
+    picks the socket of every DATA payload itself, and a request waits in
+    queue, where it can still be withdrawn, until the one before it is done.
+    The quiet time runs from started, which defaults to now."""
+
+    def __init__(self, send, clock, session=None, rng=None, log=print, started=None):
         self.send = send
         self.clock = clock
         self.log = log
-        self.rng = rng or random.Random()
-        self.session = session if session is not None else self.rng.randrange(1, 1 << 32)
-        self.sequence = 0
-        self.opened = False
-        self.request_now = None
+        # Send through self.send at call time, so that a caller can swap it
+        self.client = StationClient(lambda payload: self.send(payload),
+                                    clock() if started is None else started, rng=rng)
+        if session is not None:
+            self.client.session = session
+        self.streams = self.client.streams
         self.queue = []
-        self.streams = {}
+        self.running = None
         self.twice = 0
+
+    @property
+    def session(self):
+        return self.client.session
+
+    @property
+    def sequence(self):
+        return self.client.sequence
+
+    @sequence.setter
+    def sequence(self, value):
+        self.client.sequence = value
 
     # Register requests
 
     def request(self, operations):
         request = Request(list(operations))
         self.queue.append(request)
-        self.start_request()
+        self.start()
         return request
 
-    def start_request(self):
-        if self.request_now is None and self.queue:
-            self.request_now = self.queue.pop(0)
-            self.request_now.sequence = self.sequence
-            self.sequence = (self.sequence + 1) & 0xFFFF
-            self.send_request()
+    def start(self):
+        if self.running is None and self.queue:
+            request = self.queue.pop(0)
+            self.running = request, self.client.request(Operation(*operation)
+                                                        for operation in request.operations)
+            self.client.poll(self.clock(), data=False)
 
-    def send_request(self):
-        request = self.request_now
-        request.tries += 1
-        request.sent_at = self.clock()
-        self.send(reg_request(request.sequence, self.session, request.operations))
+    def collect(self):
+        """Fill in the running request once the transport client is done with it."""
+        if self.running is None or not self.running[1].done:
+            return False
+        request, sent = self.running
+        self.running = None
+        request.sequence = sent.sequence
+        if sent.failed:
+            request.error = f"no reply after {sent.tries} tries"
+        else:
+            request.flags, request.statuses, request.values = reply_fields(sent.response)
+            if sent.possibly_twice:
+                request.twice = True
+                self.twice += 1
+                self.log(f"register request {sent.sequence} opened a new session, it may have run twice")
+        request.done = True
+        self.start()
+        return True
 
     def reply(self, message):
-        parsed = parse_reply(message)
-        request = self.request_now
-        if parsed is None or request is None:
-            return
-        sequence, session, flags, statuses, values = parsed
-        if session != self.session or sequence != request.sequence or len(statuses) != len(request.operations):
-            return
-        if flags & FLAG_NEW_SESSION and self.opened:
-            request.twice = True
-            self.twice += 1
-            self.log(f"register request {sequence} opened a new session, it may have run twice")
-        self.opened = True
-        request.flags, request.statuses, request.values = flags, statuses, values
-        request.done = True
-        self.request_now = None
-        self.start_request()
+        self.client.receive(message, self.clock())
+        self.collect()
 
     # Streams
 
     def open_stream(self, socket, tag, data):
-        now = self.clock()
-        self.streams[socket] = Stream(socket, tag & 0xFF, bytes(data), timer=now, last_ack=now, probed=now)
+        self.client.add_stream(socket, tag, data)
 
     def close_stream(self, socket):
         self.streams.pop(socket, None)
@@ -180,90 +127,22 @@ class HostClient:
         return self.streams[socket]
 
     def sendable(self, socket):
-        stream = self.streams.get(socket)
-        if stream is None or stream.finished or stream.next >= len(stream.data):
-            return False
-        length = min(PAYLOAD, len(stream.data) - stream.next)
-        return (stream.next - stream.base < SEND_LIMIT and
-                (stream.next + length - stream.release) & 0xFFFF_FFFF <= WINDOW)
+        return self.client.sendable(socket, self.clock())
 
     def send_next(self, socket):
-        stream = self.streams[socket]
-        offset = stream.next
-        payload = stream.data[offset:offset + PAYLOAD]
-        end = offset + len(payload) == len(stream.data)
-        if offset < stream.sent_top:
-            stream.resent += 1
-        if stream.base == stream.next:
-            stream.timer = self.clock()
-        self.send(data_message(socket, stream.tag, offset, payload, end))
-        stream.next = offset + len(payload)
-        stream.sent_top = max(stream.sent_top, stream.next)
-        stream.sent += 1
-
-    def ack(self, message):
-        ack = parse_ack(message)
-        if ack is None:
-            return
-        stream = self.streams.get(ack.socket)
-        if stream is None or ack.tag != stream.tag or stream.finished:
-            return
-        now = self.clock()
-        stream.acks += 1
-        stream.last_ack = now
-        stream.status, stream.status_offset = ack.status, ack.status_offset
-        stream.ended = stream.ended or ack.ended
-        if ack.status not in (IDLE, RUNNING):
-            stream.finished = True
-            return
-        if ahead(ack.expected, stream.base):
-            stream.timer = now
-        elif ahead(stream.base, ack.expected):
-            stream.moved_back += 1
-        stream.base = ack.expected
-        if ahead(ack.expected, stream.next):
-            stream.next = ack.expected
-        if ahead(ack.release, stream.release):
-            stream.release = ack.release
+        self.client.send_next(socket, self.clock())
 
     # Link
 
     def receive(self, message):
-        if message and message[0] == TYPE_ACK:
-            self.ack(message)
-        elif message and message[0] == TYPE_REG_RSP:
+        if message and message[0] == MessageType.REG_RSP:
             self.reply(message)
+        else:
+            self.client.receive(message, self.clock())
 
     def tick(self, now):
-        """Run the timers. Returns the time of the next timer."""
-        wake = now + PROBE_AFTER
-        request = self.request_now
-        if request is not None:
-            if now - request.sent_at >= REQUEST_TIMEOUT:
-                if request.tries >= REQUEST_TRIES:
-                    request.error = f"no reply after {request.tries} tries"
-                    request.done = True
-                    self.request_now = None
-                    self.start_request()
-                else:
-                    self.send_request()
-            if self.request_now is not None:
-                wake = min(wake, self.request_now.sent_at + REQUEST_TIMEOUT)
-
-        for stream in self.streams.values():
-            if stream.finished:
-                continue
-            if now - stream.last_ack >= STREAM_LOST:
-                stream.lost = stream.finished = True
-                continue
-            if stream.base != stream.next:
-                if now - stream.timer >= RETRANSMIT:
-                    stream.next = stream.base
-                    stream.timer = now
-                wake = min(wake, stream.timer + RETRANSMIT)
-            quiet_since = max(stream.last_ack, stream.probed)
-            if now - quiet_since >= PROBE_AFTER:
-                self.send(data_message(stream.socket, stream.tag, stream.base, b"", False))
-                stream.probed = quiet_since = now
-            wake = min(wake, quiet_since + PROBE_AFTER)
+        """Run the timers. Returns the time of the next one."""
+        wake = self.client.poll(now, data=False)
+        if self.collect():
+            wake = self.client.poll(now, data=False)
         return wake

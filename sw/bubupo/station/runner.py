@@ -193,7 +193,7 @@ class Station:
         state = self.client.stream_state(job.plan.socket)
         if state.lost:
             return Outcome(state.status, state.status_offset, True)
-        if state.finished or (state.ended and state.base == len(job.streaming.data)):
+        if state.finished or state.acknowledged:
             return Outcome(state.status, state.status_offset, False)
         return None
 

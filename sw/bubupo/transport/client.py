@@ -1,5 +1,6 @@
 """Station side of the host transport"""
 
+import math
 import random
 from dataclasses import dataclass
 
@@ -45,7 +46,13 @@ class Stream:
         self.status_offset = 0
         self.ended = False
         self.lost = False
+        self.opened = None
         self.probed = None
+        self.top = 0
+        self.sent = 0
+        self.resent = 0
+        self.acks = 0
+        self.moved_back = 0
 
     @property
     def finished(self):
@@ -64,6 +71,7 @@ class Stream:
         if ack.tag != self.tag:
             return
         self.last_ack = now
+        self.acks += 1
         self.status, self.status_offset, self.ended = ack.status, ack.status_offset, ack.ended
         if self.finished:
             self.timer = None
@@ -78,8 +86,10 @@ class Stream:
             return
         if expected > self.base:
             self.timer = now
-        elif expected < self.base and not self.follow_back:
-            return
+        elif expected < self.base:
+            self.moved_back += 1
+            if not self.follow_back:
+                return
         self.base = expected
         self.next = max(self.next, self.base)
         self.release = max(self.release, release)
@@ -88,28 +98,31 @@ class Stream:
         elif self.timer is None:
             self.timer = now
 
-    def due(self, now):
-        """DATA messages to send now."""
-        if not self.synced or self.finished:
-            return []
+    def expire(self, now):
         if self.timer is not None and now - self.timer >= RETRANSMIT_TIMEOUT:
             self.next = self.base
             self.timer = now
 
-        messages = []
-        while self.next < self.length:
-            size = min(PAYLOAD, self.length - self.next)
-            if self.next - self.base >= self.limit:
-                break
-            if self.next + size - self.release > self.window:
-                break
-            end = self.next + size == self.length
-            messages.append(Data(self.socket, self.tag, self.next,
-                                 self.data[self.next:self.next + size], end))
-            self.next += size
-            if self.timer is None:
-                self.timer = now
-        return messages
+    def sendable(self):
+        """The payload at next may go now."""
+        if not self.synced or self.finished or self.lost or self.next >= self.length:
+            return False
+        size = min(PAYLOAD, self.length - self.next)
+        return self.next - self.base < self.limit and self.next + size - self.release <= self.window
+
+    def take(self, now):
+        """DATA message for the payload at next, which then moves past it."""
+        size = min(PAYLOAD, self.length - self.next)
+        message = Data(self.socket, self.tag, self.next, self.data[self.next:self.next + size],
+                       self.next + size == self.length)
+        if self.next < self.top:
+            self.resent += 1
+        self.sent += 1
+        self.next += size
+        self.top = max(self.top, self.next)
+        if self.timer is None:
+            self.timer = now
+        return message
 
 
 @dataclass
@@ -129,8 +142,10 @@ class Request:
 
 class StationClient:
     """Streams and register requests of one station process. send(payload)
-    puts a UDP payload on the link; the caller hands every received payload
-    to receive() and calls poll() with the current time."""
+    puts a UDP payload on the link. The caller hands every received payload
+    to receive() and calls poll() with the current time. A caller that
+    shares the link by its own rule polls with data=False and sends each
+    payload with send_next()."""
 
     def __init__(self, send, now, rng=None, variants=()):
         unknown = set(variants) - VARIANTS
@@ -150,6 +165,9 @@ class StationClient:
     @property
     def quiet(self):
         return "no_quiet_time" not in self.variants
+
+    def silent(self, now):
+        return self.quiet and now - self.started < QUIET_TIME
 
     def add_stream(self, socket, tag, data, **options):
         stream = Stream(socket, tag, data, follow_back="forward_only" not in self.variants,
@@ -184,39 +202,64 @@ class StationClient:
         self.opened = True
         request.response = response
         self.current = None
-        self.sequence = (self.sequence + 1) & 0xFFFF
 
-    def poll(self, now):
-        if self.quiet and now - self.started < QUIET_TIME:
-            return
+    def poll(self, now, data=True):
+        """Send what is due. Returns the time at which the next timer runs out."""
+        if self.silent(now):
+            return self.started + QUIET_TIME
+        wake = math.inf
 
-        # register requests, one at a time
-        if self.current is None and self.queue:
-            self.current = self.queue.pop(0)
-            self.current.sequence = self.sequence
+        # Register requests, one at a time
         request = self.current
-        if request is not None and (request.sent is None or now - request.sent >= REQUEST_TIMEOUT):
-            if request.tries == REQUEST_TRIES:
-                request.failed = True
-                self.current = None
-            else:
+        if request is not None and now - request.sent >= REQUEST_TIMEOUT \
+                and request.tries == REQUEST_TRIES:
+            request.failed = True
+            self.current = request = None
+        if request is None and self.queue:
+            # Number a request as it starts, so that one that fails still uses
+            # up its number. The device may have executed it, and would answer
+            # a next request with the same number from its cached reply.
+            request = self.current = self.queue.pop(0)
+            request.sequence = self.sequence
+            self.sequence = (self.sequence + 1) & 0xFFFF
+        if request is not None:
+            if request.sent is None or now - request.sent >= REQUEST_TIMEOUT:
                 request.tries += 1
                 request.sent = now
                 self.send(RegRequest(self.session, request.sequence, request.operations).pack())
+            wake = request.sent + REQUEST_TIMEOUT
 
-        # streams
+        # Streams
         for stream in self.streams.values():
-            if stream.finished:
+            if stream.finished or stream.lost:
                 continue
-            if stream.last_ack is not None and now - stream.last_ack >= STREAM_LOST:
+            if stream.opened is None:
+                stream.opened = now
+            heard = stream.opened if stream.last_ack is None else stream.last_ack
+            if now - heard >= STREAM_LOST:
                 stream.lost = True
-            # probe after silence, which also fetches the final status
-            quiet_since = max(stream.last_ack or self.started, stream.probed or self.started)
+                continue
+
+            # Probe after silence, which also fetches the final status
+            quiet_since = heard if stream.probed is None else max(heard, stream.probed)
             if now - quiet_since >= PROBE_AFTER:
-                stream.probed = now
+                stream.probed = quiet_since = now
                 self.send(Data(stream.socket, stream.tag, stream.next if stream.synced else 0).pack())
-            for message in stream.due(now):
-                self.send(message.pack())
+
+            stream.expire(now)
+            while data and stream.sendable():
+                self.send(stream.take(now).pack())
+            wake = min(wake, heard + STREAM_LOST, quiet_since + PROBE_AFTER)
+            if stream.timer is not None:
+                wake = min(wake, stream.timer + RETRANSMIT_TIMEOUT)
+        return wake
+
+    def sendable(self, socket, now):
+        stream = self.streams.get(socket)
+        return stream is not None and not self.silent(now) and stream.sendable()
+
+    def send_next(self, socket, now):
+        self.send(self.streams[socket].take(now).pack())
 
     def results(self, request):
         """Read values of a completed request, or raise when an operation failed."""
