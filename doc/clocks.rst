@@ -350,6 +350,13 @@ directly, so the target domain's clock need not run for the reset to
 assert. Every port refuses transfers while the logic behind it is in reset,
 and a handshake into a domain in reset waits until it is released.
 
+A synchronizer's output reaches its users through registered copies, one for
+each lane and one for each shared unit, so that no reset net crosses the die
+in one cycle. The users therefore see the reset one ``clk`` cycle after the
+synchronizer asserts and releases it. The host's domain reset request is
+answered once the selected domains are out of reset again, so the next
+access in the same request reaches running logic.
+
 .. list-table::
    :header-rows: 1
 

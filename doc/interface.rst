@@ -45,7 +45,7 @@ Top-level ports
      - out, inout, out
      - core
      - PHY management, driven from the MDIO register. ``phy_rst_n_o`` is low
-       until the host sets it.
+       for 10 ms after a board reset and then rises by itself.
    * - ``sdram_clk_o``
      - out
      - sdram pin copy

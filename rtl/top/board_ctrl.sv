@@ -2,9 +2,12 @@
 
 module board_ctrl
   import regs_pkg::*;
-(
+#(
+  parameter int PHY_RESET_CYCLES = 750000
+) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        board_rst,
 
   input  logic        reg_valid,
   input  logic        reg_write,
@@ -22,6 +25,7 @@ module board_ctrl
   output logic        rgmii_rx_reset,
   output logic        sdram_reset,
   output logic        emmc_reset,
+  input  logic [2:0]  domain_in_reset,
 
   // board outputs
   output logic [7:0]  led,
@@ -74,8 +78,14 @@ module board_ctrl
   assign reg_ready = flash_select ? flash_ready : local_ready;
   assign reg_rdata = flash_select ? flash_rdata : local_rdata;
 
+  localparam int HOLD_BITS = $clog2(PHY_RESET_CYCLES + 1);
+
   logic [31:0] scratch;
+  logic [HOLD_BITS-1:0] phy_hold;
   logic [7:0]  pulse_count;
+  logic        domain_wait;
+  logic [2:0]  reset_selected;
+  logic [7:0]  wait_count;
   logic [2:0]  domain_pulse;
   logic        mdio_in_sync;
 
@@ -92,20 +102,43 @@ module board_ctrl
       mdc              <= 1'b0;
       mdio_out         <= 1'b1;
       mdio_oe          <= 1'b0;
-      phy_reset_n      <= 1'b0;
       lane_reset_start <= '0;
       lane_reset_tag   <= '0;
       domain_pulse     <= '0;
       pulse_count      <= '0;
+      domain_wait      <= 1'b0;
+      reset_selected   <= '0;
+      wait_count       <= '0;
     end else begin
       local_ready      <= 1'b0;
       lane_reset_start <= '0;
+
+      // Release the PHY once its reset time has passed. The host can reach
+      // the registers only through the PHY, so the logic must let it go.
+      if (phy_hold != 0) begin
+        phy_hold <= phy_hold - 1'b1;
+        if (phy_hold == 1) phy_reset_n <= 1'b1;
+      end
 
       // Stretch a domain reset to 64 cycles so every synchronizer sees it
       if (pulse_count != 0) pulse_count <= pulse_count - 1'b1;
       else domain_pulse <= '0;
 
-      if (reg_valid && !flash_select && !local_ready) begin
+      // Answer a domain reset once the domains are out of reset again, so that
+      // the next access of the same request finds them running. A domain
+      // whose clock has stopped is given up on after 256 cycles, well inside
+      // the bus time-out.
+      if (domain_wait) begin
+        wait_count <= wait_count + 1'b1;
+        if (domain_pulse != '0) reset_selected <= domain_pulse;
+        if (domain_pulse == '0 && ((domain_in_reset & reset_selected) == '0 || &wait_count)) begin
+          domain_wait    <= 1'b0;
+          reset_selected <= '0;
+          local_ready    <= 1'b1;
+        end
+      end
+
+      if (reg_valid && !flash_select && !local_ready && !domain_wait) begin
         local_ready <= 1'b1;
         local_rdata <= '0;
         if (reg_write) begin
@@ -116,8 +149,11 @@ module board_ctrl
               lane_reset_tag                    <= reg_wdata[7:0];
             end
             BOARD_DOMAIN_RESET: begin
-              domain_pulse <= reg_wdata[2:0];
-              pulse_count  <= 8'd64;
+              domain_pulse   <= reg_wdata[2:0];
+              pulse_count    <= 8'd64;
+              domain_wait    <= 1'b1;
+              wait_count     <= '0;
+              local_ready    <= 1'b0;
             end
             BOARD_LED: led <= reg_wdata[7:0];
             BOARD_REBOOT: if (reg_wdata == REBOOT_KEY) programn_n <= 1'b0;
@@ -126,6 +162,7 @@ module board_ctrl
               mdio_out    <= reg_wdata[1];
               mdio_oe     <= reg_wdata[2];
               phy_reset_n <= reg_wdata[4];
+              phy_hold    <= '0;
             end
             default: ;
           endcase
@@ -145,6 +182,12 @@ module board_ctrl
           endcase
         end
       end
+    end
+
+    // Only the board reset resets the PHY, so the link survives a core reset
+    if (board_rst) begin
+      phy_reset_n <= 1'b0;
+      phy_hold    <= HOLD_BITS'(PHY_RESET_CYCLES);
     end
   end
 

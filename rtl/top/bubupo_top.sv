@@ -6,7 +6,8 @@ module bubupo_top
   parameter int MAX_CHUNK = 65535,
   parameter int DEBOUNCE_CYCLES = 65536,
   parameter int MS_CYCLES = 52000,
-  parameter int SDRAM_INIT_WAIT = 24000
+  parameter int SDRAM_INIT_WAIT = 24000,
+  parameter int PHY_RESET_CYCLES = 750000
 ) (
   input  logic        clk25_i,
   input  logic        rst_n_i,
@@ -76,6 +77,7 @@ module bubupo_top
   logic rgmii_rx_clear;
   logic eth_rst;
   logic core_rst;
+  logic board_rst;
   logic sdram_rst;
   logic emmc_rst;
 
@@ -88,8 +90,34 @@ module bubupo_top
                              .rst(rgmii_rx_rst));
   reset_sync u_eth_rst   (.clk(eth_clk),   .rst_in(board_reset || !eth_locked), .rst(eth_rst));
   reset_sync u_core_rst  (.clk(core_clk),  .rst_in(board_reset || !sys_locked), .rst(core_rst));
+  reset_sync u_board_rst (.clk(core_clk),  .rst_in(board_reset), .rst(board_rst));
   reset_sync u_sdram_rst (.clk(sdram_clk), .rst_in(board_reset || !sys_locked || sdram_reset_request), .rst(sdram_rst));
   reset_sync u_emmc_rst  (.clk(emmc_clk),  .rst_in(board_reset || !emmc_locked || emmc_reset_request), .rst(emmc_rst));
+
+  // Copy each reset near its users: one register per lane and shared unit.
+  // The copies assert one cycle after the synchronizer and release one
+  // cycle after it, and keep stops Yosys from merging them back into one.
+  // They start set, so that no user runs at the first edge after
+  // configuration.
+  /* verilator lint_off PROCASSINIT */
+  logic [10:0] core_rst_copy  = '1;
+  logic [8:0]  sdram_rst_copy = '1;
+  logic [7:0]  emmc_rst_copy  = '1;
+  logic [1:0]  eth_rst_copy   = '1;
+  /* verilator lint_on PROCASSINIT */
+
+  for (genvar i = 0; i < 11; i++) begin : g_core_rst
+    (* keep *) always_ff @(posedge core_clk) core_rst_copy[i] <= core_rst;
+  end
+  for (genvar i = 0; i < 9; i++) begin : g_sdram_rst
+    (* keep *) always_ff @(posedge sdram_clk) sdram_rst_copy[i] <= sdram_rst;
+  end
+  for (genvar i = 0; i < 8; i++) begin : g_emmc_rst
+    (* keep *) always_ff @(posedge emmc_clk) emmc_rst_copy[i] <= emmc_rst;
+  end
+  for (genvar i = 0; i < 2; i++) begin : g_eth_rst
+    (* keep *) always_ff @(posedge eth_clk) eth_rst_copy[i] <= eth_rst;
+  end
 
   // Register bus
   logic [7:0]   lane_reset_busy;
@@ -117,7 +145,7 @@ module bubupo_top
   logic [7:0]   emmc_in_reset;
 
   reg_fabric #(.EMMC_BASE(12'h100), .EMMC_SIZE(12'h400)) u_fabric (
-    .clk(core_clk), .rst(core_rst),
+    .clk(core_clk), .rst(core_rst_copy[8]),
     .bus_request, .bus_write, .bus_address, .bus_wdata, .bus_ack, .bus_busy, .bus_status, .bus_rdata,
     .reg_write, .reg_addr, .reg_wdata,
     .board_reg_valid, .board_reg_ready, .board_reg_rdata, .board_in_reset(1'b0),
@@ -148,12 +176,22 @@ module bubupo_top
   logic [15:0] device_port;
   logic        device_valid;
 
-  board_ctrl u_board (
-    .clk(core_clk), .rst(core_rst),
+  // Domain resets as the core side sees them
+  logic emmc_rst_core;
+  logic sdram_rst_core;
+  logic rgmii_rx_rst_core;
+  sync_bit #(.RESET_VALUE(1'b1)) u_emmc_rst_core (.clk(core_clk), .rst(core_rst), .d(emmc_rst), .q(emmc_rst_core));
+  sync_bit #(.RESET_VALUE(1'b1)) u_sdram_rst_core (.clk(core_clk), .rst(core_rst), .d(sdram_rst), .q(sdram_rst_core));
+  sync_bit #(.RESET_VALUE(1'b1)) u_rgmii_rx_rst_core (.clk(core_clk), .rst(core_rst), .d(rgmii_rx_rst),
+                                                      .q(rgmii_rx_rst_core));
+
+  board_ctrl #(.PHY_RESET_CYCLES(PHY_RESET_CYCLES)) u_board (
+    .clk(core_clk), .rst(core_rst_copy[8]), .board_rst,
     .reg_valid(board_reg_valid), .reg_write, .reg_addr, .reg_wdata,
     .reg_ready(board_reg_ready), .reg_rdata(board_reg_rdata),
     .lane_reset_start, .lane_reset_tag(lane_reset_start_tag), .lane_reset_busy,
     .rgmii_rx_reset(rgmii_rx_reset_request), .sdram_reset(sdram_reset_request), .emmc_reset(emmc_reset_request),
+    .domain_in_reset({emmc_rst_core, sdram_rst_core, rgmii_rx_rst_core}),
     .led, .programn_n, .mdc, .mdio_out, .mdio_oe, .mdio_in, .phy_reset_n,
     .sdram_ready,
     .count_rx_good, .count_rx_bad, .count_accepted, .count_dropped, .count_sent, .count_refused,
@@ -180,7 +218,7 @@ module bubupo_top
 
   for (genvar s = 0; s < 8; s++) begin : g_reset
     lane_reset_ctrl u_lane_reset (
-      .clk(core_clk), .rst(core_rst),
+      .clk(core_clk), .rst(core_rst_copy[8]),
       .start(lane_reset_start[s]), .start_tag(lane_reset_start_tag),
       .busy(lane_reset_busy[s]), .lane_rst(lane_rst[s]),
       .req(lane_reset_req[s]), .tag(lane_tag[s]), .epoch(lane_epoch[s]),
@@ -191,8 +229,6 @@ module bubupo_top
   assign lane_in_reset = lane_reset_busy;
 
   // eMMC side in reset, seen from core_clk
-  logic emmc_rst_core;
-  sync_bit #(.RESET_VALUE(1'b1)) u_emmc_rst_core (.clk(core_clk), .rst(core_rst), .d(emmc_rst), .q(emmc_rst_core));
   assign emmc_in_reset = lane_reset_busy | {8{emmc_rst_core}};
 
   // Host link
@@ -211,9 +247,9 @@ module bubupo_top
   logic [7:0][31:0] lane_status_offset;
 
   eth_subsystem u_eth (
-    .eth_clk, .eth_clk_pin(eth_clk), .eth_rst,
+    .eth_clk, .eth_clk_pin(eth_clk), .eth_rst(eth_rst_copy[0]),
     .rgmii_rx_clk, .rgmii_rx_rst, .rgmii_rx_clear,
-    .core_clk, .core_rst,
+    .core_clk, .core_rst(core_rst_copy[9]),
     .rgmii_rxc(rgmii_rxc_i), .rgmii_rx_ctl(rgmii_rx_ctl_i), .rgmii_rxd(rgmii_rxd_i),
     .rgmii_txc(rgmii_txc_o), .rgmii_tx_ctl(rgmii_tx_ctl_o), .rgmii_txd(rgmii_txd_o),
     .device_valid, .device_mac, .device_ip, .device_port,
@@ -246,8 +282,8 @@ module bubupo_top
   logic [7:0]       ring_end;
 
   sdram_ring #(.INIT_WAIT(SDRAM_INIT_WAIT)) u_sdram (
-    .sdram_clk, .sdram_clk_pin, .sdram_rst,
-    .core_clk, .core_rst, .eth_clk, .eth_rst,
+    .sdram_clk, .sdram_clk_pin, .sdram_rst(sdram_rst_copy[8]),
+    .core_clk, .core_rst(core_rst_copy[10]), .eth_clk, .eth_rst(eth_rst_copy[1]),
     .sdram_clk_o, .sdram_cke(sdram_cke_o), .sdram_cs_n(sdram_cs_n_o), .sdram_ras_n(sdram_ras_n_o),
     .sdram_cas_n(sdram_cas_n_o), .sdram_we_n(sdram_we_n_o), .sdram_ba(sdram_ba_o), .sdram_a(sdram_a_o),
     .sdram_dqm(sdram_dqm_o), .sdram_dq(sdram_dq_io),
@@ -277,17 +313,17 @@ module bubupo_top
     lane #(
       .PORT(s[2:0]), .MAX_CHUNK(MAX_CHUNK), .DEBOUNCE_CYCLES(DEBOUNCE_CYCLES), .MS_CYCLES(MS_CYCLES)
     ) u_lane (
-      .core_clk, .core_rst, .lane_rst(lane_rst[s]), .emmc_rst_ack(emmc_lane_ack[s]),
+      .core_clk, .core_rst(core_rst_copy[s]), .lane_rst(lane_rst[s]), .emmc_rst_ack(emmc_lane_ack[s]),
       .reg_write, .reg_addr, .reg_wdata,
       .lane_reg_valid(lane_reg_valid[s]), .lane_reg_ready(lane_reg_ready[s]), .lane_reg_rdata(lane_reg_rdata[s]),
       .emmc_reg_valid(emmc_reg_valid[s]), .emmc_reg_ready(emmc_reg_ready[s]), .emmc_reg_rdata(emmc_reg_rdata[s]),
       .status, .status_offset(lane_status_offset[s]), .release_offset(lane_release[s]),
       .short_of_input(lane_short[s]),
-      .sdram_clk, .sdram_rst,
+      .sdram_clk, .sdram_rst(sdram_rst_copy[s]),
       .rd_valid(rd_valid[s]), .rd_ready(rd_ready[s]), .rd_line(rd_line[s]), .rd_epoch(rd_epoch[s]), .rd_tag(rd_tag[s]),
       .ret_valid, .ret_port, .ret_tag, .ret_epoch, .ret_beat, .ret_data, .ret_lost,
       .ring_offset(ring_offset[s]), .ring_epoch(ring_epoch[s]), .ring_end(ring_end[s]),
-      .emmc_clk, .emmc_rst,
+      .emmc_clk, .emmc_rst(emmc_rst_copy[s]),
       .clock_pattern, .clock_oe, .cmd_out, .cmd_oe_n, .cmd_in, .dat_out, .dat_oe_n, .dat_in,
       .card_reset_n, .card_reset_oe, .card_detect_n, .socket_power(socket_pwr_en_o[s])
     );
@@ -295,7 +331,7 @@ module bubupo_top
     assign lane_status[s] = status;
 
     emmc_io u_io (
-      .emmc_clk, .emmc_clk_pin, .emmc_rst,
+      .emmc_clk, .emmc_clk_pin, .emmc_rst(emmc_rst_copy[s]),
       .clock_pattern, .clock_oe, .cmd_out, .cmd_oe_n, .cmd_in, .dat_out, .dat_oe_n, .dat_in,
       .card_reset_n, .card_reset_oe, .card_detect_n,
       .pin_clk(emmc_clk_o[s]), .pin_cmd(emmc_cmd_io[s]), .pin_dat(emmc_dat_io[8*s +: 8]),

@@ -67,6 +67,10 @@ module lane
   output logic        socket_power
 );
 
+  // A core reset or this lane's own reset
+  logic lane_reset;
+  assign lane_reset = core_rst || lane_rst;
+
   // Fetcher
   logic [63:0] fwd_data;
   logic [3:0]  fwd_avail;
@@ -88,7 +92,7 @@ module lane
   logic        ring_lost;
 
   fetcher #(.PORT(PORT)) u_fetcher (
-    .core_clk, .core_rst(lane_rst),
+    .core_clk, .core_rst(lane_reset),
     .fwd_data, .fwd_avail, .fwd_take, .fwd_offset, .fwd_seek_valid, .fwd_seek_offset,
     .bwd_range_valid, .bwd_range_ready, .bwd_range_begin, .bwd_range_end,
     .bwd_data, .bwd_avail, .bwd_take, .bwd_next,
@@ -130,7 +134,7 @@ module lane
   logic         start;
 
   lane_datapath u_path (
-    .clk(core_clk), .rst(lane_rst),
+    .clk(core_clk), .rst(lane_reset),
     .start, .sector_count,
     .fwd_data, .fwd_avail, .fwd_take, .fwd_offset, .fwd_seek_valid, .fwd_seek_offset,
     .published, .end_valid, .end_offset,
@@ -145,7 +149,7 @@ module lane
 
   // LZFSE decoder and table rebuilder
   lzfse_unit u_lzfse (
-    .clk(core_clk), .rst(lane_rst),
+    .clk(core_clk), .rst(lane_reset),
     .freq_valid, .freq_ready, .freq,
     .bank_free, .bank_ready, .bank_error, .bank_release, .bank_literal_empty, .bank_lmd_empty,
     .lzfse_valid, .lzfse_ready, .lzfse,
@@ -183,7 +187,7 @@ module lane
   logic started;
 
   always_ff @(posedge core_clk) begin
-    if (lane_rst) begin
+    if (lane_reset) begin
       status        <= ST_IDLE;
       status_offset <= '0;
       started       <= 1'b0;
@@ -230,7 +234,7 @@ module lane
   end
 
   always_ff @(posedge core_clk) begin
-    if (lane_rst) begin
+    if (lane_reset) begin
       lane_reg_ready <= 1'b0;
       lane_reg_rdata <= '0;
       start          <= 1'b0;

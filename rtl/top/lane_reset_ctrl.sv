@@ -57,6 +57,6 @@ module lane_reset_ctrl (
   end
 
   assign busy     = state != S_IDLE;
-  assign lane_rst = rst || busy;
+  assign lane_rst = busy;
 
 endmodule

@@ -216,10 +216,11 @@ BOARD = Block(
              single("SDRAM", "Reset the SDRAM domain. Every active lane stops with RING_LOST.", 1),
              single("EMMC", "Reset the eMMC domain. Every engine goes idle with its socket "
                     "unpowered.", 2)),
-            side_effects="Asserts the selected resets for 64 core_clk cycles.",
-            collision=(
-                "A write during a running pulse replaces the selected domains and restarts the "
-                "64 cycles."),
+            side_effects=(
+                "Asserts the selected resets for 64 core_clk cycles. The write is answered once "
+                "the selected domains are out of reset again, or after 256 cycles if a domain's "
+                "clock has stopped, so the next access of the same request finds them running."),
+            collision="The register bus carries one access at a time, so no write meets a running pulse.",
             rtl_name="BOARD_DOMAIN_RESET"),
         Register(
             "LED", 0x006, RW, 0,
@@ -242,7 +243,9 @@ BOARD = Block(
              single("MDIO_OE", "Drive MDIO.", 2),
              single("MDIO_IN", "MDIO pin level, synchronized.", 3, RO),
              single("PHY_RESET_N", "PHY reset pin, 0 holds the PHY in reset.", 4)),
-            reset_note="MDIO_IN follows the pin.",
+            reset_note=("MDIO_IN follows the pin. PHY_RESET_N is 0 after a board reset and "
+                        "becomes 1 by itself 10 ms later, unless this register was written "
+                        "first."),
             rtl_name="BOARD_MDIO"),
         Register(
             "STATUS", 0x009, RO, 0,
@@ -477,8 +480,8 @@ EMMC = Block(
                     "bulk start.", 5),
              single("STOPPED", "The engine stopped on an error, ERROR_CODE says why.", 6),
              single("ERROR", "The error was reported to the lane.", 7),
-             single("ABORTED", "A core reset ended a bulk write. Cleared by the next bulk write "
-                    "or a lane reset.", 8),
+             single("ABORTED", "A core reset ended a bulk write. Cleared by the next bulk write, "
+                    "a lane reset or an emmc reset.", 8),
              single("WRITE_IGNORED", "A register write was ignored, see COMMAND.", 16, W1C)),
             side_effects=(
                 "Every bit but WRITE_IGNORED is a synchronized copy of emmc_clk state and arrives "
@@ -512,17 +515,23 @@ EMMC = Block(
         Register(
             "RESPONSE1", 0x0A, RO, 0,
             "Response, bits 63:32.",
-            (whole("RESPONSE", "R2: bits 63:32 of the register. Otherwise 0."),),
+            (whole("RESPONSE", "R2: bits 63:32 of the register. After a short response "
+                   "it holds bits left over from the command and response, which have no "
+                   "meaning."),),
             rtl_name="REG_RESPONSE1"),
         Register(
             "RESPONSE2", 0x0B, RO, 0,
             "Response, bits 95:64.",
-            (whole("RESPONSE", "R2: bits 95:64 of the register. Otherwise 0."),),
+            (whole("RESPONSE", "R2: bits 95:64 of the register. After a short response "
+                   "it holds bits left over from the command and response, which have no "
+                   "meaning."),),
             rtl_name="REG_RESPONSE2"),
         Register(
             "RESPONSE3", 0x0C, RO, 0,
             "Response, bits 127:96.",
-            (whole("RESPONSE", "R2: bits 127:96 of the register. Otherwise 0."),),
+            (whole("RESPONSE", "R2: bits 127:96 of the register. After a short response "
+                   "it holds bits left over from the command and response, which have no "
+                   "meaning."),),
             rtl_name="REG_RESPONSE3"),
         Register(
             "ERROR_CODE", 0x0D, RO, 0,

@@ -73,7 +73,8 @@ module tb_top;
   logic        flash_wp_n_o;
   logic        flash_hold_n_o;
 
-  bubupo_top dut (
+  // Hold the PHY in reset for 100 us instead of 10 ms to keep the runs short
+  bubupo_top #(.PHY_RESET_CYCLES(7500)) dut (
     .clk25_i         (clk25),
     .rst_n_i         (rst_n),
     .programn_o      (programn_o),

@@ -106,15 +106,16 @@ def board(text):
 
     # Reset values of the written registers
     resets = reset_block(text)
+    board_resets = reset_block(text, "if (board_rst) begin")
     found.expect(resets.get("mdio_out") == "1'b1" and BOARD.MDIO.reset == BOARD.MDIO.MDIO_OUT.mask and
-                 resets.get("phy_reset_n") == "1'b0" and resets.get("mdc") == "1'b0",
+                 board_resets.get("phy_reset_n") == "1'b0" and resets.get("mdc") == "1'b0",
                  "MDIO reset value")
     return found
 
 
-def reset_block(text):
+def reset_block(text, opening="if (rst) begin"):
     text = rtl.strip_comments(text)
-    body = text.split("if (rst) begin", 1)[1].split("end else", 1)[0]
+    body = text.split(opening, 1)[1].split("end", 1)[0]
     return {name: value.strip() for name, value in re.findall(r"(\w+)\s*<=\s*([^;]+);", body)}
 
 

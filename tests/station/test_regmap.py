@@ -165,6 +165,7 @@ BOARD_PLANTS = [
     (r"BOARD_LED: led <= reg_wdata", "BOARD_STATUS: led <= reg_wdata", "BOARD_LED is not written"),
     (r"(mdio_oe\s*<=\s*)reg_wdata\[2\]", r"\g<1>reg_wdata[3]", "written fields"),
     (r"phy_reset_n, mdio_in_sync,", "mdio_in_sync, phy_reset_n,", "MDIO read fields"),
+    (r"(if \(board_rst\) begin\s*phy_reset_n\s*<=\s*)1'b0", r"\g<1>1'b1", "MDIO reset value"),
     (r"(BOARD_STATUS:\s*local_rdata <= )\{31'd0, sdram_ready\}", r"\g<1>{30'd0, sdram_ready, 1'b0}",
      "STATUS fields"),
 ]

@@ -26,12 +26,6 @@ CASES = ROOT / "tests" / "cases" / "bvx"
 FULL = os.environ.get("BUBUPO_FULL") == "1"
 CARD_RATE = 49.3e6
 
-# The device holds the PHY in reset from power-up until a register write,
-# which can only arrive through that PHY. Every scenario but phy_reset_release
-# leaves the PHY's reset pin unconnected, so that the rest can be tested.
-PHY_RESET_WORKAROUND = True
-
-
 @dataclass
 class Entry:
     function: object
@@ -43,21 +37,18 @@ class Entry:
 REGISTRY = {}
 
 
-def scenario(sets=("ci", "full"), weight=1, phy_reset=False):
+def scenario(sets=("ci", "full"), weight=1):
     def register(function):
         name = function.__name__.removeprefix("scenario_")
-        REGISTRY[name] = Entry(lambda options: run(name, function, options, phy_reset), sets,
+        REGISTRY[name] = Entry(lambda options: run(name, function, options), sets,
                                (function.__doc__ or "").strip().splitlines()[0], weight)
         return function
     return register
 
 
-def run(name, function, options, phy_reset):
+def run(name, function, options):
     kind = "coverage" if options.coverage else "trace" if options.trace else "sim"
     plusargs = []
-    workaround = PHY_RESET_WORKAROUND and not phy_reset
-    if workaround:
-        plusargs.append("+phy_reset_ignored")
     if options.coverage:
         (BUILD / "coverage-data").mkdir(parents=True, exist_ok=True)
         plusargs.append(f"+coverage={BUILD / 'coverage-data' / f'{name}.dat'}")
@@ -69,8 +60,6 @@ def run(name, function, options, phy_reset):
     if "BUBUPO_TOP_SIM" in os.environ:
         bench.log(f"simulator {binary} from BUBUPO_TOP_SIM")
     bench.break_expect = options.break_expect
-    if workaround:
-        bench.log("workaround: the PHY's reset pin is left unconnected, see phy_reset_release")
     try:
         try:
             function(bench)
@@ -354,12 +343,15 @@ def idle_report(bench, socket, label):
 
 # Scenarios
 
-@scenario(weight=1, phy_reset=True)
+@scenario(weight=1)
 def scenario_phy_reset_release(bench):
     """Power-up with the PHY reset pin honoured: the device must release the PHY and answer ARP"""
     bench.sim.drift(0.0, 0.0)
     bench.run_for(2)
     bench.sim.request(simlink.RESET_PIN, value=1)
+    bench.run_for(50)
+    board = bench.stats(simlink.BOARD_STATS)
+    bench.check(board["phy_reset_n"] == 0, "PHY held in reset 50 us after the board reset")
     answered = False
     for _ in range(25):
         if bench.arp(limit_us=40):
@@ -785,10 +777,16 @@ def scenario_emmc_reset(bench):
     bench.run_for(20)
     alone(bench, before, ["emmc"], "emmc reset")
     statuses = bench.values([(EMMC.STATUS.address(s), False, 0) for s in range(8)])
+    result = bench.read(EMMC.RESULT.address(5))
+
+    # Card detect debounces again after the reset, so the engine must take the
+    # CONFIG and refuse to power a socket that it does not yet see as present
     for socket, status in enumerate(statuses):
         if socket == 5:
-            bench.check(EMMC.STATUS.POWER.get(status) and EMMC.STATUS.CLOCK_ON.get(status),
-                        f"socket 5 took the CONFIG written right behind the reset ({status:#x})")
+            bench.check(not EMMC.STATUS.CARD_PRESENT.get(status) and not EMMC.STATUS.POWER.get(status) and
+                        not EMMC.STATUS.CMD_BUSY.get(status) and EMMC.RESULT.REFUSED.get(result),
+                        f"socket 5 answered the CONFIG written right behind the reset "
+                        f"(status {status:#x}, result {result:#x})")
         else:
             bench.check(not EMMC.STATUS.POWER.get(status) and not EMMC.STATUS.BULK_RUNNING.get(status),
                         f"socket {socket} engine idle and unpowered after the emmc reset ({status:#x})")
