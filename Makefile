@@ -23,10 +23,8 @@ checks:
 	$(PYTHON) scripts/pins/io_budget.py --check
 	PYTHONPATH=sw $(PYTHON) -m bubupo.regmap_gen --check
 
-# The top-level testbench is left out until its scenarios pass on the RTL,
-# as the README's known issues say; run it with pytest tests/top
 test:
-	$(PYTHON) -m pytest -q tests --ignore=tests/top
+	$(PYTHON) -m pytest -q tests
 
 lint:
 	@mkdir -p $(BUILD)/lint

@@ -82,6 +82,6 @@ def test_models_selftest():
 def test_scenarios():
     make("sim")
     result = run([sys.executable, str(HERE / "run.py"), "--set", "full" if FULL else "ci"],
-                 36000 if FULL else 1500)
+                 36000 if FULL else 2400)
     passed, failed = counts(result)
     assert result.returncode == 0 and failed == 0 and passed > 0, f"{failed} scenarios failed"

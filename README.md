@@ -50,8 +50,9 @@ make -j4 ci
 
 That lints the whole design, runs the pin, PLL, I/O budget and register map
 checks, runs every pytest suite (reference model, unit testbenches, station
-software, transport, planted faults),
-synthesizes the whole design and packs it for the LFE5U-85F. The reference
+software, transport, planted faults, and the top-level testbench's 16
+scenarios in Verilator, described in `tb/top/README.rst`), synthesizes the
+whole design and packs it for the LFE5U-85F. The reference
 model's tests use the PyPI binding `lzfse` of the reference LZFSE library to
 cross-check the decoder and the encoder both ways.
 
@@ -81,13 +82,24 @@ Met:
 - Transport model-checked in Murphi (`make model`: 12 scenarios, 10 planted
   faults caught).
 - Every lane unit matches the reference model in its own testbench with
-  stalls and mid-traffic resets, and meets its out-of-context target at
-  grade 8.
-- The whole design packs into 66,937 of 83,640 LUTs (80.0%) and 153 of 208
-  EBRs, and places at both grades (`runs/02-grade8-placed.md`).
+  stalls and mid-traffic resets.
+- The top-level testbench passes all 16 CI scenarios in CI (`tests/top`):
+  eight lanes bit-exact against the reference decoder, every review case
+  that the main path can run, malformed streams, the longest-gap sequence,
+  lane resets with DATA in flight, after a pull and after an SDRAM reset, and
+  each domain's reset alone with an access right after it ends, with the
+  receive clock drifting between -100 and +100 ppm. The SDRAM, card, PHY and
+  flash models report no timing or protocol violation.
+- The whole design packs into 67,035 of 83,640 LUTs (80.1%) and 153 of 208
+  EBRs (the pack step of `make ci` on commit `bd2998e`), and an earlier
+  commit placed and routed at both grades (`runs/02-grade8-placed.md`).
+- Routed clock-domain crossings inside their bounds at both grades
+  (`scripts/pins/check_crossings.py`, 13 clock pairs, `runs/02`).
 - eMMC bulk writes at 539 card clocks a block, 49.4 MB/s of data.
 - SDRAM efficiency 0.943 on the timing-checked model with eight lanes at
   their eMMC rate and link-rate writes.
+- One host client, the model-checked one in `sw/bubupo/transport`, which
+  the station software uses.
 - CI plants nine faults from a committed table (one in the constraints, two
   in flow settings, two kept as equivalent controls) and fails unless each
   active one is caught.
@@ -96,69 +108,56 @@ Open: see the known issues.
 
 ## Known issues
 
-1. **Timing is not met on the full device.** Routed at grade 7 seed 1,
-   core_clk reaches 45.95 MHz (75 MHz needed), rgmii_rx_clk 93.81 (125),
-   sdram_clk 101.95 (120) and eth_clk 109.21 (125); emmc_clk passes at 84.90
+1. **Timing is not met on the full device.** Routed at grade 8 seed 1,
+   core_clk reaches 51.48 MHz (75 MHz needed), rgmii_rx_clk 115.18 (125),
+   sdram_clk 117.86 (120) and eth_clk 92.63 (125); emmc_clk passes at 97.11.
+   Grade 7 seed 1 reached 45.95, 93.81, 101.95 and 109.21 MHz
    (`runs/02-grade8-placed.md`). The worst core_clk and rgmii_rx_clk paths
-   are their reset nets, which fan out from one register across the die, so
-   a per-lane reset tree comes next. The grade 8 runs had not finished
-   routing, and no hold result, crossing bound or second seed is recorded.
-2. **The top-level testbench is not in CI.** `tb/top` and `tests/top` hold
-   it (models of the PLLs, I/O cells, a PHY with a drifting receive clock,
-   the SDRAM, eight cards and the flash, and 21 scenarios driven by the
-   station software through a frame pipe). On the committed RTL all 16 CI
-   scenarios stop at one design fault, so `make test` leaves `tests/top` out
-   until it is fixed, and `tests/top/known_failures.py` lists none yet. The
-   faults it found:
-   - SDRAM read capture: with the I/O budget's pad and trace delays and the
-     198° clock lag, read data arrives one cycle after the controller
-     samples it, so every lane reports `BAD_MAGIC` at offset 0. In a private
-     copy with `READ_LATENCY` 7 instead of 6, 10 of 16 scenarios passed
-     bit-exact; the I/O budget and the controller must agree on the capture
-     edge before the fix lands.
-   - The PHY reset pin resets low and only a register write, which must
-     come through the PHY, can release it (`phy_reset_release`).
-   - A CONFIG write right after an eMMC domain reset answers `IN_RESET` and
-     is not applied (`emmc_reset`).
-   - A core reset alone leaves every engine powered off without reporting
-     the abort, and one card then received a block with a bad CRC
-     (`core_reset`).
-   - A card model sees a command 7 clocks after a response, where 8 are
-     needed (`smoke`, `lane_reset_queued`, `lane_reset_card_pull`).
-   On that private copy, line coverage of `rtl/` was 93.0% and the SDRAM
-   model's efficiency 95.7% with eight lanes at 49.4 MB/s; neither figure is
-   from the committed RTL.
+   were their reset nets, which fanned out from one register across the die.
+   The reset copies per lane and unit are in, the lanes' own reset trees
+   and the unit fixes are not yet, and no floorplan keeps a lane near its
+   socket bank. No hold figure and no second seed is recorded.
+2. **Out-of-context timing misses.** `sdram_ring` reaches 138.4 MHz at
+   grade 7 against its 160 MHz target (its clock is 120 MHz); the
+   controller's activate decision is the limit. `eth_subsystem` reaches
+   162.6 MHz at grade 8 and 141.7 MHz at grade 7 against 166 MHz (its clock is
+   125 MHz); routing dominates its worst paths.
 3. **The lane reset does not follow the transport document.** The document
    (model-checked) sends a reset marker through the ring-write FIFO. The RTL
    instead lets the SDRAM side drain the words queued at the request and
    relies on the epoch to drop later payloads of the old stream, and the
    core side does not wait for the snapshots in flight. This variant is not
    model-checked.
-4. **Two host clients exist.** The station software uses its own client in
-   `sw/bubupo/station/client.py`, and the transport package has the
-   model-checked one in `sw/bubupo/transport/client.py` (with the 1 s quiet
-   time at start). The station should use the latter.
-5. **Out-of-context timing misses.** `sdram_ring` reaches 138.4 MHz at
-   grade 7 against its 160 MHz target (its clock is 120 MHz); the
-   controller's activate decision is the limit. `eth_subsystem` reaches
-   162.6 MHz at grade 8 and 141.7 MHz at grade 7 against 166 MHz (its clock is
-   125 MHz); routing dominates its worst paths.
-6. **Unit sizes above the plan's estimates.** Per lane: fetcher 1,038
+4. **Unit sizes above the plan's estimates.** Per lane: fetcher 1,038
    LUT4-equivalents (plan 250), lane data path 2,615 (1,800), LZFSE unit
-   1,709 (2,700), eMMC engine 1,084 (900); the 8-byte windows and the
+   1,709 (2,700), eMMC engine 1,106 (900); the 8-byte windows and the
    register read multiplexers are the largest remaining parts. The
    shared Ethernet subsystem is about 5,400 (3,500).
-7. **Not yet run:** line coverage of the RTL (target 90%), the smoke test on
-   the synthesized netlist, the four-state Icarus run, the full-length rate
-   runs, `scripts/pins/check_crossings.py` on routed reports, and the
+5. **Not yet run:** the smoke test on the synthesized netlist, the
+   four-state Icarus run, the full-length rate runs (`--set full`) and the
    bitstream.
-8. **The dual-boot fallback cannot be tested without hardware**, and a reboot
+6. **The dual-boot fallback cannot be tested without hardware**, and a reboot
    request from the update image may start the golden image until the next
    power cycle (see the flash document, section Update sequence).
-9. **Skipped in CI, with their reason:** long unit runs, out-of-context
-   timing and place and route of single units need `BUBUPO_FULL=1`, because
-   they take longer than CI allows (10 tests).
-10. **Triplet rate.** The LZFSE decoder takes three cycles a triplet, which
+7. **Request numbers after a failed request.** The station uses up the
+   number of a register request that got no reply, so a cached reply can
+   never answer the next one. If the failed request never reached the
+   device, the device drops the next one as out of sequence and the station
+   reports it as not answering. The transport document does not yet say
+   which rule holds, and opening a new session after a failure would close
+   the gap.
+8. **A reordered older ACK can reopen a finished stream** in the host
+   client. A probe showed the next ACK puts it right within 2 ms. No test
+   covers it.
+9. **eMMC engine hazards that the host sequence avoids.** An EXT_CSD read
+   (CMD8) lands in words 0 to 127 of the write FIFO's RAM and is refused
+   only while a few-cycles-old empty flag says the FIFO holds data, so a
+   lane write racing the read could be overwritten. BUSY_TIMEOUT = 0 is not
+   refused and ends every busy and read wait at once.
+10. **Skipped in CI, with their reason:** long unit runs, out-of-context
+    timing and place and route of single units need `BUBUPO_FULL=1`, because
+    they take longer than CI allows (10 tests).
+11. **Triplet rate.** The LZFSE decoder takes three cycles a triplet, which
     meets the card rate only because the packager's shortest match is
     4 bytes (see the specification, section Decompressor rate).
-11. The per-socket CRC-32 of everything written is not built yet.
+12. The per-socket CRC-32 of everything written is not built yet.

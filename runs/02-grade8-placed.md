@@ -53,8 +53,7 @@ report.
 
 Grade 7 seed 1 finished routing after 2,164 s of routing. nextpnr stopped
 with an error because timing failed, as it must without an allow-fail
-option. Grade 8 seeds 1 and 2 were still routing when this record was
-written.
+option. Grade 8 seeds 1 and 2 were still routing at that point.
 
 ```
 ERROR: Max frequency for clock '$glbnet$rgmii_rxc_i$TRELLIS_IO_IN': 93.81 MHz (FAIL at 125.00 MHz)
@@ -71,6 +70,32 @@ ERROR: Max frequency for clock                  '$glbnet$core_clk': 45.95 MHz (F
 | sdram_clk | controller's activate bank to a bank timer | 9.81 ns |
 | eth_clk | register master state to its status register | 9.16 ns |
 | emmc_clk | write FIFO block RAM to the data path's compare register | 11.78 ns |
+
+## Routed, grade 8 seed 1
+
+Grade 8 seed 1 finished after 3,175 s of routing, again stopping with the
+timing error. Seed 2 was still routing when the run was stopped, so it has
+no result.
+
+```
+ERROR: Max frequency for clock '$glbnet$rgmii_rxc_i$TRELLIS_IO_IN': 115.18 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$sdram_clk': 117.86 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock                   '$glbnet$eth_clk': 92.63 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                  '$glbnet$emmc_clk': 97.11 MHz (PASS at 52.00 MHz)
+ERROR: Max frequency for clock                  '$glbnet$core_clk': 51.48 MHz (FAIL at 75.00 MHz)
+```
+
+| Clock | Worst path | Delay |
+|---|---|---|
+| core_clk | `core_rst` register, 3.68 ns to the lane 3 reset gate, 4.37 ns to its data path | 19.43 ns |
+| rgmii_rx_clk | `rgmii_rx_rst` register, 5.15 ns to the receive MAC, then the FIFO push enable | 8.68 ns |
+| sdram_clk | activate decision, nine LUT levels to a bank timer's reset input | 8.48 ns |
+| eth_clk | register master's quiet count to its status register, 3.70 ns on the last net | 10.80 ns |
+| emmc_clk | write FIFO block RAM output (4.26 ns) to the CRC compare | 10.30 ns |
+
+`scripts/pins/check_crossings.py` on the routed reports of grade 8 seed 1
+and grade 7 seed 1 found all 13 clock pairs inside their bounds. The worst
+is core_clk to eth_clk with 6.34 ns against 8.00 ns at grade 7.
 
 ## Cause and what follows
 
