@@ -161,6 +161,8 @@ module ring_arbiter #(
   logic [COUNT_BITS-1:0] drain_left;
   logic                  flip;
   logic [7:0]            reset_waiting;
+  logic                  reset_any;
+  logic [7:0]            ack_next;
 
   // Beats taken from the FIFO, counted a cycle late to keep the writer's
   // handshake off the counter
@@ -171,9 +173,31 @@ module ring_arbiter #(
     else     popped <= wq_valid && wq_ready;
   end
 
-  assign reset_waiting = lane_reset_req & ~lane_reset_ack;
-  assign pause         = reset_state == RESET_FLIP;
-  assign flip          = reset_state == RESET_FLIP && writer_idle;
+  assign pause = reset_state == RESET_FLIP;
+
+  // Register the waiting requests against the next acknowledgements, so
+  // that a socket is never picked again in the cycle after its flip
+  always_comb begin
+    ack_next = lane_reset_ack & lane_reset_req;
+    if (flip) ack_next[reset_socket] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_waiting <= '0;
+      reset_any     <= 1'b0;
+    end else begin
+      reset_waiting <= lane_reset_req & ~ack_next;
+      reset_any     <= (lane_reset_req & ~ack_next) != '0;
+    end
+  end
+
+  // Flip a cycle after the paused writer is seen idle. The pause keeps it
+  // idle, and the flag keeps the writer's state off the pending requests.
+  always_ff @(posedge clk) begin
+    if (rst) flip <= 1'b0;
+    else     flip <= reset_state == RESET_FLIP && writer_idle && !flip;
+  end
 
   // Offer, four stages from the pending requests
   logic                offer_valid;
@@ -338,9 +362,9 @@ module ring_arbiter #(
         if (publish_end) ended[publish_socket] <= 1'b1;
       end
 
-      lane_reset_ack <= lane_reset_ack & lane_reset_req;
+      lane_reset_ack <= ack_next;
       unique case (reset_state)
-        RESET_IDLE: if (reset_waiting != '0) begin
+        RESET_IDLE: if (reset_any) begin
           for (int s = 7; s >= 0; s--) begin
             if (reset_waiting[s]) reset_socket <= 3'(s);
           end
@@ -360,13 +384,12 @@ module ring_arbiter #(
           end
         end
 
-        RESET_FLIP: if (writer_idle) begin
+        RESET_FLIP: if (flip) begin
           // Take the epoch by value, so that an SDRAM reset, which clears
           // it here, cannot leave it out of step with the other sides
           epoch[reset_socket]          <= lane_reset_epoch[reset_socket];
           write_offset[reset_socket]   <= '0;
           ended[reset_socket]          <= 1'b0;
-          lane_reset_ack[reset_socket] <= 1'b1;
           reset_state                  <= RESET_IDLE;
         end
 

@@ -87,9 +87,7 @@ module ring_write_fifo #(
     end
   end
 
-  // Read side, one word prefetched into the block RAM output register
-  // Read side: the block RAM output is registered once more before use,
-  // because its clock-to-output delay alone takes most of a cycle
+  // Read side
   logic [ADDR_BITS:0] read_pointer;
   logic [ADDR_BITS:0] commit_pointer_sdram;
 
@@ -100,39 +98,73 @@ module ring_write_fifo #(
     .dst_clk(sdram_clk), .dst_rst(sdram_rst), .dst_data(commit_pointer_sdram), .dst_update()
   );
   /* verilator lint_on PINCONNECTEMPTY */
-  logic [31:0]        ram_data;
-  logic               ram_valid;
-  logic               advance;
-  logic               fetch;
 
-  assign advance  = ram_valid && (!rd_valid || rd_ready);
-  assign fetch    = commit_pointer_sdram != read_pointer && (!ram_valid || advance);
-  assign rd_count = commit_pointer_sdram - read_pointer + (ADDR_BITS + 1)'(ram_valid) +
-                    (ADDR_BITS + 1)'(rd_valid);
+  // The block RAM output takes most of a cycle at grade 7, so it feeds two
+  // free-running registers in a row and the first one can sit next to the
+  // RAM. Nothing stalls these stages. A word is fetched only while fewer
+  // than CREDITS words are on their way to the consumer, and the queue and
+  // the output register can always hold that many, so the consumer's ready
+  // never reaches the RAM enable. Six credits cover the five cycles from a
+  // fetch to its word leaving the output register.
+  localparam int CREDITS = 6;
+
+  logic [31:0] ram_data;
+  logic        ram_fresh;
+  logic [31:0] capture_data;
+  logic        capture_fresh;
+  logic [31:0] staged_data;
+  logic        staged_valid;
+  logic [31:0] queue [8];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [3:0]  queue_count;
+  logic [2:0]  in_flight;
+  logic        fetch;
+  logic        load_out;
+  logic        queue_pop;
+
+  assign fetch     = commit_pointer_sdram != read_pointer && in_flight != 3'(CREDITS);
+  assign load_out  = !rd_valid || rd_ready;
+  assign queue_pop = load_out && queue_count != '0;
+  assign rd_count  = commit_pointer_sdram - read_pointer + (ADDR_BITS + 1)'(in_flight);
 
   always_ff @(posedge sdram_clk) begin
     if (fetch) ram_data <= memory[read_pointer[ADDR_BITS-1:0]];
   end
 
+  // Capture, queue and output data
   always_ff @(posedge sdram_clk) begin
-    if (advance) rd_data <= ram_data;
+    capture_data <= ram_data;
+    staged_data  <= capture_data;
+    if (staged_valid) queue[queue_tail] <= staged_data;
+    if (queue_pop) rd_data <= queue[queue_head];
   end
 
   always_ff @(posedge sdram_clk) begin
     if (sdram_rst) begin
-      read_pointer         <= '0;
-      read_gray            <= '0;
-      ram_valid            <= 1'b0;
-      rd_valid             <= 1'b0;
+      read_pointer  <= '0;
+      read_gray     <= '0;
+      ram_fresh     <= 1'b0;
+      capture_fresh <= 1'b0;
+      staged_valid  <= 1'b0;
+      queue_head    <= '0;
+      queue_tail    <= '0;
+      queue_count   <= '0;
+      in_flight     <= '0;
+      rd_valid      <= 1'b0;
     end else begin
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= to_gray(read_pointer + 1'b1);
       end
-      if (fetch) ram_valid <= 1'b1;
-      else if (advance) ram_valid <= 1'b0;
-      if (advance) rd_valid <= 1'b1;
-      else if (rd_ready) rd_valid <= 1'b0;
+      ram_fresh     <= fetch;
+      capture_fresh <= ram_fresh;
+      staged_valid  <= capture_fresh;
+      if (staged_valid) queue_tail <= queue_tail + 1'b1;
+      if (queue_pop) queue_head <= queue_head + 1'b1;
+      queue_count <= queue_count + 4'(staged_valid) - 4'(queue_pop);
+      in_flight   <= in_flight + 3'(fetch) - 3'(rd_valid && rd_ready);
+      if (load_out) rd_valid <= queue_count != '0;
     end
   end
 

@@ -76,6 +76,7 @@ module ring_writer (
   // Line buffer slots
   logic [35:0] line_buffer [32];
   logic [1:0]  slot_full;
+  logic        fill_room;
   logic [1:0]  slot_requested;
   logic        fill_slot;
   logic        request_slot;
@@ -94,7 +95,16 @@ module ring_writer (
   assign header_length = in_data[10:0];
 
   logic [8:0]  total_words;
-  assign total_words = 9'((12'(in_data[1:0]) + 12'(length) + 12'd3) >> 2);
+  logic        any_words;
+  logic        one_word;
+  logic [3:0]  short_sum;
+  assign total_words = 9'((12'(rotate) + 12'(length) + 12'd3) >> 2);
+
+  // Classify the word count without the adder. A single word holds the
+  // payload when its start lane plus its length comes to 1 to 4 bytes.
+  assign short_sum = 4'(rotate) + 4'(length[2:0]);
+  assign any_words = rotate != '0 || length != '0;
+  assign one_word  = length[10:3] == '0 && short_sum != '0 && short_sum <= 4'd4;
 
   // Current word of the line
   logic        in_lead;
@@ -109,9 +119,17 @@ module ring_writer (
   // lanes that the byte enables mask
   assign in_lead       = leading;
   assign in_data_words = !in_lead && more_words;
-  assign need_beat     = in_data_words && more_beats;
-  assign emit          = state == FILL && !slot_full[fill_slot] && (!need_beat || in_valid);
+  assign emit          = state == FILL && fill_room && (!need_beat || in_valid);
   assign beat          = in_data;
+
+  // Look ahead to whether the next word takes a beat, which is registered
+  logic leading_after;
+  logic more_words_after;
+  logic more_beats_after;
+
+  assign leading_after    = leading && word != lead_last;
+  assign more_words_after = in_data_words ? words_left != 9'd1 : more_words;
+  assign more_beats_after = need_beat ? beats_left != 10'd1 : more_beats;
 
   always_comb begin
     unique case (rotate)
@@ -127,8 +145,11 @@ module ring_writer (
   end
 
   assign idle     = state == IDLE && !publish;
+
+  // Ready is built from registered flags only and leaves out in_valid, so
+  // that the FIFO's pop settles early
   assign in_ready = !rst && ((state == IDLE && !pause && !publish) || state == OFFSET || state == DROP ||
-                             (emit && need_beat));
+                             (state == FILL && fill_room && need_beat));
 
   // Write the line buffer
   always_ff @(posedge clk) begin
@@ -143,29 +164,42 @@ module ring_writer (
   assign line_socket = slot_socket[request_slot];
   assign line_index  = slot_line[request_slot];
 
+  // Track whether the slot being filled is free, one cycle ahead
+  logic       line_complete;
+  logic [1:0] slot_full_next;
+  logic       fill_slot_next;
+
+  assign line_complete  = emit && word == 4'd15;
+  assign fill_slot_next = fill_slot ^ line_complete;
+
+  always_comb begin
+    slot_full_next = slot_full;
+    if (line_done) slot_full_next[line_done_slot] = 1'b0;
+    if (line_complete) slot_full_next[fill_slot] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_full         <= '0;
+      fill_room         <= 1'b1;
       slot_requested    <= '0;
       fill_slot         <= 1'b0;
       request_slot      <= 1'b0;
       lines_outstanding <= '0;
     end else begin
+      slot_full <= slot_full_next;
+      fill_room <= !slot_full_next[fill_slot_next];
       if (line_valid && line_take) begin
         slot_requested[request_slot] <= 1'b1;
         request_slot <= ~request_slot;
       end
-      if (line_done) begin
-        slot_full[line_done_slot]      <= 1'b0;
-        slot_requested[line_done_slot] <= 1'b0;
-      end
-      if (emit && word == 4'd15) begin
-        slot_full[fill_slot]   <= 1'b1;
+      if (line_done) slot_requested[line_done_slot] <= 1'b0;
+      if (line_complete) begin
         slot_socket[fill_slot] <= socket;
         slot_line[fill_slot]   <= next_line;
         fill_slot              <= ~fill_slot;
       end
-      lines_outstanding <= lines_outstanding + 2'(emit && word == 4'd15) - 2'(line_done);
+      lines_outstanding <= lines_outstanding + 2'(line_complete) - 2'(line_done);
     end
   end
 
@@ -181,6 +215,7 @@ module ring_writer (
       beats_left  <= '0;
       more_words  <= 1'b0;
       more_beats  <= 1'b0;
+      need_beat   <= 1'b0;
       last_word   <= 1'b0;
     end else begin
       publish <= 1'b0;
@@ -205,9 +240,6 @@ module ring_writer (
           last_lane    <= 2'(in_data[1:0] + length[1:0] - 2'd1);
           lead_last    <= in_data[5:2] - 4'd1;
           leading      <= in_data[5:2] != '0;
-          words_left   <= total_words;
-          more_words   <= total_words != '0;
-          last_word    <= total_words == 9'd1;
           next_line    <= in_data[21:6];
           word         <= '0;
           first_word   <= 1'b1;
@@ -215,8 +247,14 @@ module ring_writer (
           state        <= CHECK;
         end
 
-        // Write the payload only at the socket's offset and epoch
+        // Write the payload only at the socket's offset and epoch. The word
+        // count is formed here from registers, to keep the adder off the
+        // FIFO output.
         CHECK: begin
+          words_left <= total_words;
+          more_words <= any_words;
+          last_word  <= one_word;
+          need_beat  <= !leading && any_words && more_beats;
           if (offset_match && payload_epoch == expected_epoch && !socket_ended &&
               length != '0 && length <= 11'd1024) begin
             state <= FILL;
@@ -234,7 +272,8 @@ module ring_writer (
 
         FILL: if (emit) begin
           word <= word + 1'b1;
-          if (leading && word == lead_last) leading <= 1'b0;
+          leading   <= leading_after;
+          need_beat <= !leading_after && more_words_after && more_beats_after;
           if (in_data_words) begin
             first_word <= 1'b0;
             words_left <= words_left - 1'b1;

@@ -99,6 +99,7 @@ module sdram_ctrl #(
   init_state_t init_state;
   logic [$clog2(INIT_WAIT + 1)-1:0] init_count;
   logic [3:0] init_refreshes;
+  logic       running;
 
   // Set once the part has been initialised. It has no reset, so a reset of
   // this domain alone skips the power-up wait, which would otherwise leave
@@ -120,29 +121,28 @@ module sdram_ctrl #(
   logic [ID_BITS-1:0]  a_id, b_id;
   logic                a_active, b_active;
   logic [2:0]          a_rcd, b_rcd;
-  logic                a_rcd_zero;
   logic                a_first;
-  logic [2:0]          a_second_wait;
-  logic                a_second_zero;
+  logic [2:0]          second_count;
 
-  // Bank and bus timers
-  logic [3:0] bank_open;
-  // Each timer keeps a registered flag that it has run out, so that the
-  // command choice compares no counter
-  logic [4:0] bank_timer [4];
-  logic [3:0] bank_zero;
-  logic [2:0] rrd_timer;
-  logic       rrd_zero;
-  logic [4:0] global_timer;
-  logic       global_zero;
-  logic [4:0] read_col_timer;
-  logic       read_col_zero;
-  logic [4:0] write_col_timer;
-  logic       write_col_zero;
+  // Every timer keeps a registered flag that it reads zero in the next
+  // cycle, so that the next command is chosen without comparing a counter
+  logic                a_rcd_zero_next;
+  logic [4:0]          bank_timer [4];
+  logic [3:0]          bank_open;
+  logic [3:0]          bank_ready;
+  logic [2:0]          rrd_timer;
+  logic                rrd_zero_next;
+  logic [4:0]          global_timer;
+  logic                global_zero_next;
+  logic [4:0]          read_col_timer;
+  logic                read_col_zero_next;
+  logic [4:0]          write_col_timer;
+  logic                write_col_zero_next;
 
   // Refresh
   logic [$clog2(T_REFI)-1:0] refi_count;
   logic [3:0] refresh_debt;
+  logic       refresh_tick;
   logic       refreshing;
 
   // Bursts in progress
@@ -153,57 +153,71 @@ module sdram_ctrl #(
   logic [3:0]         rgen_beat;
   logic [ID_BITS-1:0] rgen_id;
 
-  // Decide this cycle's command
-  logic act_target_b;
-  logic act_bank_ok;
-  logic [1:0] act_bank;
-  logic issue_second, issue_first, issue_act, issue_refresh;
-  logic any_bank_busy;
+  // Commands of this cycle, decided in the previous one
+  logic                do_act;
+  logic                act_b;
+  logic [1:0]          act_bank;
+  logic [3:0]          act_bank_hot;
+  logic [ROW_BITS-1:0] act_row;
+  logic                do_first;
+  logic                do_second;
+  logic [3:0]          second_bank_hot;
+  logic                do_refresh;
 
-  always_comb begin
-    any_bank_busy = |bank_open;
-    for (int b = 0; b < 4; b++) begin
-      if (!bank_zero[b]) any_bank_busy = 1'b1;
+  // Choose the next cycle's command from this cycle's state. A command
+  // issued now changes only state that the next choice checks directly,
+  // and an activate is never chosen right after an activate or a second
+  // column command, so the flags need no forwarding.
+  logic       first_next;
+  logic       second_next;
+  logic       act_next;
+  logic [1:0] act_bank_next;
+  logic       refresh_next;
+
+  assign second_next   = second_count == 3'd1;
+  assign first_next    = !do_first && a_valid && a_active && !a_first && a_rcd_zero_next &&
+                         (a_write ? write_col_zero_next : read_col_zero_next);
+  assign act_bank_next = a_active ? b_bank : a_bank;
+
+  // Slot b activates only between the two column commands of slot a. That
+  // leaves six command slots, all of them ahead of the latest activate that
+  // keeps the data bus busy, and keeps the first column command out of the
+  // choice.
+  assign act_next      = !do_act && !do_second && a_valid && rrd_zero_next && global_zero_next &&
+                         (a_active ? a_first && !second_next && b_valid && !b_active && bank_ready[b_bank]
+                                   : bank_ready[a_bank]);
+  assign refresh_next  = !do_refresh && refreshing && refresh_debt != '0 && !a_valid && !b_valid &&
+                         &bank_ready && global_zero_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      do_act          <= 1'b0;
+      act_b           <= 1'b0;
+      act_bank        <= '0;
+      act_bank_hot    <= '0;
+      act_row         <= '0;
+      do_first        <= 1'b0;
+      do_second       <= 1'b0;
+      second_bank_hot <= '0;
+      do_refresh      <= 1'b0;
+    end else begin
+      do_act          <= act_next;
+      act_b           <= a_active;
+      act_bank        <= act_bank_next;
+      act_bank_hot    <= 4'b0001 << act_bank_next;
+      act_row         <= a_active ? b_row : a_row;
+      do_first        <= first_next;
+      do_second       <= second_next;
+      second_bank_hot <= second_next ? 4'b0001 << a_bank : 4'b0000;
+      do_refresh      <= refresh_next;
     end
   end
 
-  // The slot to activate is chosen from last cycle's state, so that the bank
-  // multiplexer settles early. A stale choice only delays an activate.
-  logic target_b;
-
-  always_ff @(posedge clk) begin
-    if (rst) target_b <= 1'b0;
-    else     target_b <= a_valid && a_active && b_valid && !b_active;
-  end
-
-  assign act_target_b = target_b && a_valid && a_active && b_valid && !b_active;
-  assign act_bank     = target_b ? b_bank : a_bank;
-  assign act_bank_ok  = !bank_open[act_bank] && bank_zero[act_bank];
-
-  // The column commands of slot a exclude each other, and an activate for
-  // slot a excludes both, so only an activate for slot b yields to them
-  logic running;
-  logic second_due;
-  logic first_due;
-  logic act_due;
-
-  assign running    = init_state == INIT_DONE;
-  assign second_due = a_valid && a_first && a_second_zero;
-  assign first_due  = a_valid && a_active && !a_first && a_rcd_zero &&
-                      (a_write ? write_col_zero : read_col_zero);
-  assign act_due    = (target_b ? act_target_b : a_valid && !a_active) && act_bank_ok && rrd_zero && global_zero;
-
-  assign issue_second  = running && second_due;
-  assign issue_first   = running && first_due;
-  assign issue_act     = running && act_due && !(act_target_b && (second_due || first_due));
-  assign issue_refresh = running && refreshing && refresh_debt != '0 && !a_valid && !b_valid &&
-                         !any_bank_busy && global_zero;
-
   // Take a new operation while slot b is free
-  assign op_take    = op_valid && init_state == INIT_DONE && !refreshing && !b_valid;
+  assign op_take    = op_valid && running && !refreshing && !b_valid;
   assign last_valid = a_valid || b_valid;
   assign last_bank  = b_valid ? b_bank : a_bank;
-  assign ready      = init_state == INIT_DONE;
+  assign ready      = running;
 
   // Write data address, one cycle ahead of the command register
   assign wr_id   = wburst_id;
@@ -215,6 +229,7 @@ module sdram_ctrl #(
       init_state     <= INIT_POWER;
       init_count     <= powered ? ($bits(init_count))'(RESTART_WAIT) : ($bits(init_count))'(INIT_WAIT);
       init_refreshes <= '0;
+      running        <= 1'b0;
     end else begin
       if (init_count != '0) init_count <= init_count - 1'b1;
       unique case (init_state)
@@ -235,7 +250,10 @@ module sdram_ctrl #(
           init_state <= INIT_SETTLE;
           init_count <= ($bits(init_count))'(T_MRD);
         end
-        INIT_SETTLE: if (init_count == '0) init_state <= INIT_DONE;
+        INIT_SETTLE: if (init_count == '0) begin
+          init_state <= INIT_DONE;
+          running    <= 1'b1;
+        end
         INIT_DONE: ;
         default: init_state <= INIT_POWER;
       endcase
@@ -245,67 +263,55 @@ module sdram_ctrl #(
   // Slots
   always_ff @(posedge clk) begin
     if (rst) begin
-      a_valid <= 1'b0;
-      b_valid <= 1'b0;
-      a_active <= 1'b0;
-      b_active <= 1'b0;
-      a_first <= 1'b0;
-      a_rcd <= '0;
-      b_rcd <= '0;
-      a_rcd_zero <= 1'b1;
-      a_second_wait <= '0;
-      a_second_zero <= 1'b1;
+      a_valid         <= 1'b0;
+      b_valid         <= 1'b0;
+      a_active        <= 1'b0;
+      b_active        <= 1'b0;
+      a_first         <= 1'b0;
+      a_rcd           <= '0;
+      b_rcd           <= '0;
+      a_rcd_zero_next <= 1'b1;
+      second_count    <= '0;
     end else begin
-      if (a_rcd != '0) a_rcd <= a_rcd - 1'b1;
-      if (b_rcd != '0) b_rcd <= b_rcd - 1'b1;
-      if (a_second_wait != '0) a_second_wait <= a_second_wait - 1'b1;
-      a_rcd_zero    <= a_rcd <= 3'd1;
-      a_second_zero <= a_second_wait <= 3'd1;
+      a_rcd <= a_rcd - 3'(a_rcd != '0);
+      b_rcd <= b_rcd - 3'(b_rcd != '0);
+      second_count <= second_count - 3'(second_count != '0);
+      a_rcd_zero_next <= a_rcd <= 3'd2;
 
       // Activate and first column command
-      if (issue_act && !act_target_b) begin
-        a_active   <= 1'b1;
-        a_rcd      <= 3'(T_RCD - 1);
-        a_rcd_zero <= T_RCD <= 1;
+      if (do_act && !act_b) begin
+        a_active        <= 1'b1;
+        a_rcd           <= 3'(T_RCD - 1);
+        a_rcd_zero_next <= T_RCD <= 2;
       end
-      if (issue_act && act_target_b) begin
-        b_active   <= 1'b1;
-        b_rcd      <= 3'(T_RCD - 1);
+      if (do_act && act_b) begin
+        b_active <= 1'b1;
+        b_rcd    <= 3'(T_RCD - 1);
       end
-      if (issue_first) begin
-        a_first       <= 1'b1;
-        a_second_wait <= 3'd7;
-        a_second_zero <= 1'b0;
+      if (do_first) begin
+        a_first      <= 1'b1;
+        second_count <= 3'd7;
       end
 
       // Retire slot a after its second column command
-      if (issue_second) begin
-        a_valid  <= b_valid;
-        a_write  <= b_write;
-        a_bank   <= b_bank;
-        a_row    <= b_row;
-        a_column <= b_column;
-        a_id     <= b_id;
-        a_active <= b_active;
-        a_rcd      <= (b_rcd != '0) ? b_rcd - 1'b1 : '0;
-        a_rcd_zero <= b_rcd <= 3'd1;
-        a_first  <= 1'b0;
-        b_valid  <= 1'b0;
-        b_active <= 1'b0;
+      if (do_second) begin
+        a_valid         <= b_valid;
+        a_write         <= b_write;
+        a_bank          <= b_bank;
+        a_row           <= b_row;
+        a_column        <= b_column;
+        a_id            <= b_id;
+        a_active        <= b_active;
+        a_rcd           <= (b_rcd != '0) ? b_rcd - 1'b1 : '0;
+        a_rcd_zero_next <= b_rcd <= 3'd2;
+        a_first         <= 1'b0;
+        b_valid         <= 1'b0;
+        b_active        <= 1'b0;
       end
 
       // Accept into the first free slot
       if (op_take) begin
-        if (!a_valid) begin
-          a_valid  <= 1'b1;
-          a_write  <= op_write;
-          a_bank   <= op_bank;
-          a_row    <= op_row;
-          a_column <= op_column;
-          a_id     <= op_id;
-          a_active <= 1'b0;
-          a_first  <= 1'b0;
-        end else if (issue_second) begin
+        if (!a_valid || do_second) begin
           a_valid  <= 1'b1;
           a_write  <= op_write;
           a_bank   <= op_bank;
@@ -327,74 +333,91 @@ module sdram_ctrl #(
     end
   end
 
-  // Timers
+  // Bank timers. A bank is ready when it is closed and its timer reads zero
+  // in the next cycle, unless a command of this cycle reloads it. Every
+  // timer counts down without a clock enable. With one, the constant loads
+  // became a synchronous reset gated by the count test, which put that test
+  // in front of LSR.
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_open       <= '0;
-      rrd_timer       <= '0;
-      global_timer    <= '0;
-      read_col_timer  <= '0;
-      write_col_timer <= '0;
-      bank_zero       <= '1;
-      rrd_zero        <= 1'b1;
-      global_zero     <= 1'b1;
-      read_col_zero   <= 1'b1;
-      write_col_zero  <= 1'b1;
+      bank_open  <= '0;
+      bank_ready <= '1;
       for (int b = 0; b < 4; b++) bank_timer[b] <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (bank_timer[b] != '0) bank_timer[b] <= bank_timer[b] - 1'b1;
-        bank_zero[b] <= bank_timer[b] <= 5'd1;
-      end
-      if (rrd_timer != '0) rrd_timer <= rrd_timer - 1'b1;
-      if (global_timer != '0) global_timer <= global_timer - 1'b1;
-      if (read_col_timer != '0) read_col_timer <= read_col_timer - 1'b1;
-      if (write_col_timer != '0) write_col_timer <= write_col_timer - 1'b1;
-      rrd_zero       <= rrd_timer <= 3'd1;
-      global_zero    <= global_timer <= 5'd1;
-      read_col_zero  <= read_col_timer <= 5'd1;
-      write_col_zero <= write_col_timer <= 5'd1;
+        bank_timer[b] <= bank_timer[b] - 5'(bank_timer[b] != '0);
+        bank_ready[b] <= !bank_open[b] && bank_timer[b] <= 5'd2;
 
-      if (issue_act) begin
-        bank_open[act_bank]  <= 1'b1;
-        bank_timer[act_bank] <= 5'(T_RC - 1);
-        bank_zero[act_bank]  <= T_RC <= 1;
-        rrd_timer            <= 3'(T_RRD - 1);
-        rrd_zero             <= T_RRD <= 1;
-      end
-      if (issue_second) begin
-        bank_open[a_bank]  <= 1'b0;
-        bank_timer[a_bank] <= a_write ? 5'(WR_TO_ACT) : 5'(RD_TO_ACT);
-        bank_zero[a_bank]  <= 1'b0;
-        read_col_timer     <= 5'd7;
-        read_col_zero      <= 1'b0;
-        write_col_timer    <= a_write ? 5'd7 : 5'(RD_TO_WRITE);
-        write_col_zero     <= 1'b0;
-      end
-      if (issue_refresh) begin
-        global_timer <= 5'(T_RFC - 1);
-        global_zero  <= T_RFC <= 1;
+        if (do_act && act_bank_hot[b]) begin
+          bank_open[b]  <= 1'b1;
+          bank_timer[b] <= 5'(T_RC - 1);
+          bank_ready[b] <= 1'b0;
+        end
+        if (second_bank_hot[b]) begin
+          bank_open[b]  <= 1'b0;
+          bank_timer[b] <= a_write ? 5'(WR_TO_ACT) : 5'(RD_TO_ACT);
+          bank_ready[b] <= 1'b0;
+        end
       end
     end
   end
 
-  // Refresh interval and debt
+  // Bus timers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rrd_timer           <= '0;
+      global_timer        <= '0;
+      read_col_timer      <= '0;
+      write_col_timer     <= '0;
+      rrd_zero_next       <= 1'b1;
+      global_zero_next    <= 1'b1;
+      read_col_zero_next  <= 1'b1;
+      write_col_zero_next <= 1'b1;
+    end else begin
+      rrd_timer <= rrd_timer - 3'(rrd_timer != '0);
+      global_timer <= global_timer - 5'(global_timer != '0);
+      read_col_timer <= read_col_timer - 5'(read_col_timer != '0);
+      write_col_timer <= write_col_timer - 5'(write_col_timer != '0);
+      rrd_zero_next       <= rrd_timer <= 3'd2;
+      global_zero_next    <= global_timer <= 5'd2;
+      read_col_zero_next  <= read_col_timer <= 5'd2;
+      write_col_zero_next <= write_col_timer <= 5'd2;
+
+      if (do_act) begin
+        rrd_timer     <= 3'(T_RRD - 1);
+        rrd_zero_next <= T_RRD <= 2;
+      end
+      if (do_second) begin
+        read_col_timer      <= 5'd7;
+        read_col_zero_next  <= 1'b0;
+        write_col_timer     <= a_write ? 5'd7 : 5'(RD_TO_WRITE);
+        write_col_zero_next <= 1'b0;
+      end
+      if (do_refresh) begin
+        global_timer     <= 5'(T_RFC - 1);
+        global_zero_next <= T_RFC <= 2;
+      end
+    end
+  end
+
+  // Refresh interval and debt, the interval's end registered before use
   always_ff @(posedge clk) begin
     if (rst) begin
       refi_count   <= '0;
+      refresh_tick <= 1'b0;
       refresh_debt <= '0;
       refreshing   <= 1'b0;
-    end else if (init_state == INIT_DONE) begin
+    end else if (running) begin
+      refresh_tick <= refi_count == ($bits(refi_count))'(T_REFI - 1);
       if (refi_count == ($bits(refi_count))'(T_REFI - 1)) begin
         refi_count <= '0;
       end else begin
         refi_count <= refi_count + 1'b1;
       end
-      refresh_debt <= refresh_debt + 4'(refi_count == ($bits(refi_count))'(T_REFI - 1))
-                                   - 4'(issue_refresh);
+      refresh_debt <= refresh_debt + 4'(refresh_tick) - 4'(do_refresh);
       if (refresh_debt >= 4'(REFRESH_BATCH)) begin
         refreshing <= 1'b1;
-      end else if (refresh_debt == 4'd1 && issue_refresh) begin
+      end else if (refresh_debt == 4'd1 && do_refresh) begin
         refreshing <= 1'b0;
       end
     end
@@ -416,7 +439,7 @@ module sdram_ctrl #(
         wr_done_id    <= wburst_id;
       end
       if (wburst_active) wburst_beat <= wburst_beat + 1'b1;
-      if (issue_first && a_write) begin
+      if (do_first && a_write) begin
         wburst_active <= 1'b1;
         wburst_beat   <= 4'd0;
         wburst_id     <= a_id;
@@ -448,7 +471,7 @@ module sdram_ctrl #(
       rgen_id     <= '0;
       for (int i = 0; i < TAG_DELAY; i++) tag_pipe[i] <= '0;
     end else begin
-      if (issue_first && !a_write) begin
+      if (do_first && !a_write) begin
         rgen_active <= 1'b1;
         rgen_beat   <= '0;
         rgen_id     <= a_id;
@@ -484,7 +507,7 @@ module sdram_ctrl #(
   logic [2:0]  command;
   logic [1:0]  command_ba;
   logic [12:0] command_addr;
-  assign column_address = {a_column, issue_second, 3'b000};
+  assign column_address = {a_column, do_second, 3'b000};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -512,17 +535,17 @@ module sdram_ctrl #(
         default: ;
       endcase
 
-      if (issue_act) begin
+      if (do_act) begin
         command <= CMD_ACTIVE;
         command_ba <= act_bank;
-        command_addr <= 13'(act_target_b ? b_row : a_row);
+        command_addr <= 13'(act_row);
       end
-      if (issue_first || issue_second) begin
+      if (do_first || do_second) begin
         command <= a_write ? CMD_WRITE : CMD_READ;
         command_ba <= a_bank;
-        command_addr <= {2'b00, issue_second, 1'b0, column_address};
+        command_addr <= {2'b00, do_second, 1'b0, column_address};
       end
-      if (issue_refresh) command <= CMD_REFRESH;
+      if (do_refresh) command <= CMD_REFRESH;
 
     end
   end

@@ -37,8 +37,8 @@ def tool(name):
 
 def run(command, log, timeout):
     print("running:", " ".join(str(c) for c in command), flush=True)
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
     log.parent.mkdir(parents=True, exist_ok=True)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
     log.write_text(result.stdout + result.stderr)
     return result
 
@@ -135,8 +135,6 @@ def test_block_ram_count(top, sources, blocks):
 
 
 @pytest.mark.skipif(not FULL, reason="place and route runs with BUBUPO_FULL=1")
-@pytest.mark.xfail(strict=True, reason="sdram_ring reaches about 138 MHz of the 160 MHz sdram_clk target "
-                                       "at grade 7, limited by the activate choice in sdram_ctrl")
 def test_timing():
     result = run(["bash", "tb/sdram/timing.sh"], BUILD / "timing.log", 3600)
     print(result.stdout)
