@@ -245,3 +245,39 @@ or fail to boot, and *minor* where a margin or a figure was wrong.
      - serious
      - The committed pointer crosses as held data with a handshake.
      - SDRAM unit ``test_sdram_ring``
+   * - B4
+     - The SDRAM controller took read data one cycle before it reached the
+       input cells. tAC counts from the SDRAM edge before the one that
+       presents the word, so with the 198° clock lag and the board delays a
+       read launched at edge k is captured after edge k + CL + 1.
+     - serious
+     - ``READ_LATENCY`` is CAS + 4, and the ring testbench has the I/O
+       budget's board delays.
+     - SDRAM unit ``test_sdram_ring``; every top-level scenario
+   * - B5
+     - The PHY reset pin reset low and only an MDIO register write, which
+       must come through the PHY, could release it.
+     - serious
+     - The logic releases the PHY 10 ms after a board reset, and only a
+       board reset pulls it low again.
+     - Top-level scenario ``phy_reset_release``
+   * - B6
+     - A register access right behind a domain reset in the same request
+       reached the domain while it was still in reset.
+     - minor
+     - The domain reset write is answered once the selected domains are out
+       of reset.
+     - Top-level scenario ``emmc_reset``
+   * - B7
+     - The lane reset sequencer passed the core reset on as a lane reset,
+       so the eMMC engine cleared STATUS.ABORTED in the same reset that set
+       it.
+     - minor
+     - ``lane_rst`` is the lane's own reset only.
+     - Top-level scenario ``core_reset``
+   * - B8
+     - With the board delays the card saw seven idle clocks between a
+       response and the next command, where eight are needed.
+     - serious
+     - The command path starts its idle count one card clock late.
+     - Top-level scenarios ``smoke`` and ``lane_reset_queued``
