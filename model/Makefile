@@ -6,10 +6,12 @@ export BUILD
 CHECK = ./check.sh
 TRANSPORT = transport.m
 PIPELINE = rx_pipeline.m
+RESET = lane_reset.m
+RESET_BUILD = $(CURDIR)/../build/model-reset
 
-.PHONY: all transport pipeline mutants clean
+.PHONY: all transport pipeline reset reset-long reset-margins mutants clean
 
-all: transport pipeline
+all: transport pipeline reset
 
 # each model must finish within five minutes, compiles included
 MODEL_LIMIT = 300
@@ -40,6 +42,39 @@ pipeline:
 	$(CHECK) $(PIPELINE) pipeline_eth_register pass RX_RESET=false LANE_RESET=false LANE_STOP=false DATA_FRAMES=false
 	$(FINISH)
 
+# lane reset as built, one scenario per domain reset
+reset: export BUILD = $(RESET_BUILD)
+reset:
+	$(START)
+	$(CHECK) $(RESET) reset_lane pass ETH_RESET=false SDRAM_RESET=false
+	$(CHECK) $(RESET) reset_lane_eth pass SDRAM_RESET=false RESETS=1
+	$(CHECK) $(RESET) reset_lane_sdram pass ETH_RESET=false
+	$(FINISH)
+
+# two lane resets with an eth reset, safety only, because the progress
+# check of this scenario alone runs past the limit
+reset-long: export BUILD = $(RESET_BUILD)
+reset-long:
+	$(START)
+	$(CHECK) $(RESET) reset_lane_eth_two pass SDRAM_RESET=false PROGRESS=false
+	$(FINISH)
+
+# each timing margin that the RTL relies on, dropped one at a time
+reset-margins: export BUILD = $(RESET_BUILD)
+reset-margins: export THREADS = 1
+reset-margins:
+	$(CHECK) $(RESET) margin_commit "fail:another stream was written" \
+	  ETH_RESET=false SDRAM_RESET=false MARGIN_COMMIT=false
+	$(CHECK) $(RESET) margin_crossing "fail:another stream was written" \
+	  SDRAM_RESET=false MARGIN_CROSSING=false
+	$(CHECK) $(RESET) margin_ack "fail:liveness property" \
+	  SDRAM_RESET=false RESETS=1 MARGIN_ACK=false
+	$(CHECK) $(RESET) margin_sdram_ack "fail:current stream was dropped" \
+	  ETH_RESET=false MARGIN_SDRAM_ACK=false
+	$(CHECK) $(RESET) margin_init "fail:not its own stream" \
+	  ETH_RESET=false MARGIN_INIT=false
+	@echo "every margin is needed"
+
 # every planted fault must be reported, searched on one thread so that the
 # first error found is always the same
 mutants: export THREADS = 1
@@ -64,7 +99,19 @@ mutants:
 	  ETH_RESET=false RX_RESET=false REGISTER_FRAMES=false VARIANT_NO_TABLE_LOCK=true
 	$(CHECK) $(PIPELINE) mutant_ack_clear_wins "fail:followed by an ACK" \
 	  ETH_RESET=false LANE_RESET=false LANE_STOP=false VARIANT_ACK_CLEAR_WINS=true
-	@echo "all 10 planted faults caught"
+	BUILD=$(RESET_BUILD) $(CHECK) $(RESET) mutant_first_snapshot "fail:published offset of an older stream" \
+	  ETH_RESET=false SDRAM_RESET=false VARIANT_FIRST_SNAPSHOT=true
+	BUILD=$(RESET_BUILD) $(CHECK) $(RESET) mutant_no_epoch_filter "fail:another stream was written" \
+	  ETH_RESET=false SDRAM_RESET=false VARIANT_NO_EPOCH_FILTER=true
+	BUILD=$(RESET_BUILD) $(CHECK) $(RESET) mutant_keep_write_offset "fail:current stream was dropped" \
+	  ETH_RESET=false SDRAM_RESET=false VARIANT_KEEP_WRITE_OFFSET=true
+	BUILD=$(RESET_BUILD) $(CHECK) $(RESET) mutant_no_published_limit "fail:not its own stream" \
+	  ETH_RESET=false SDRAM_RESET=false VARIANT_NO_PUBLISHED_LIMIT=true
+	BUILD=$(RESET_BUILD) $(CHECK) $(RESET) mutant_ack_held "fail:liveness property" \
+	  ETH_RESET=false SDRAM_RESET=false VARIANT_ACK_HELD=true
+	BUILD=$(RESET_BUILD) $(CHECK) $(RESET) mutant_no_ring_valid "fail:a ring lost after the lane reset is reported" \
+	  ETH_RESET=false FIX_RING_VALID=false
+	@echo "all 16 planted faults caught"
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(RESET_BUILD)

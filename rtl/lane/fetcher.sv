@@ -48,7 +48,8 @@ module fetcher #(
   input  logic        ret_lost,
   input  logic [31:0] ring_offset,
   input  logic        ring_epoch,
-  input  logic        ring_end
+  input  logic        ring_end,
+  input  logic        ring_valid
 );
 
   // ---------------------------------------------------------------- sdram
@@ -132,7 +133,7 @@ module fetcher #(
 
   // Published state, adopted from the second snapshot after reset because
   // the first may predate the lane reset
-  logic [33:0] snapshot;
+  logic [34:0] snapshot;
   logic        snapshot_update;
   logic [1:0]  snapshots_seen;
   logic        epoch;
@@ -141,10 +142,10 @@ module fetcher #(
   logic        clearing;
   logic        live;
 
-  cdc_snapshot #(.WIDTH(34)) u_snapshot (
+  cdc_snapshot #(.WIDTH(35)) u_snapshot (
     .src_clk    (sdram_clk),
     .src_rst    (sdram_rst),
-    .src_data   ({ring_end, ring_epoch, ring_offset}),
+    .src_data   ({ring_valid, ring_end, ring_epoch, ring_offset}),
     .dst_clk    (core_clk),
     .dst_rst    (core_rst),
     .dst_data   (snapshot),
@@ -162,6 +163,9 @@ module fetcher #(
       lost           <= 1'b0;
     end else begin
       if (snapshots_seen == 2'd2 && !up_sync) lost <= 1'b1;
+      // A ring that an SDRAM reset cleared after the lane reset was applied
+      // stays invalid until the next lane reset, so it can never be used
+      if (snapshot_update && up_sync && snapshots_seen != 2'd0 && !snapshot[34]) lost <= 1'b1;
       if (snapshot_update && up_sync) begin
         if (snapshots_seen != 2'd2) begin
           snapshots_seen <= snapshots_seen + 1'b1;

@@ -41,6 +41,7 @@ module ring_arbiter #(
   output logic [7:0][31:0]      ring_offset,
   output logic [7:0]            ring_epoch,
   output logic [7:0]            ring_end,
+  output logic [7:0]            ring_valid,
 
   // Controller
   output logic                  op_valid,
@@ -67,14 +68,17 @@ module ring_arbiter #(
   input  logic [31:0]           data_data
 );
 
-  // Socket state
+  // Socket state. A ring is valid from its socket's lane reset until the
+  // next SDRAM reset, and the writer drops payloads for a ring that is not.
   logic [7:0][31:0] write_offset;
   logic [7:0]       epoch;
   logic [7:0]       ended;
+  logic [7:0]       valid;
 
   assign ring_offset = write_offset;
   assign ring_epoch  = epoch;
   assign ring_end    = ended;
+  assign ring_valid  = valid;
 
   // Ring writer
   logic        writer_idle;
@@ -98,7 +102,7 @@ module ring_arbiter #(
     .in_reset       (wq_reset),
     .write_offset,
     .epoch,
-    .ended,
+    .ended          (ended | ~valid),
     .pause,
     .idle           (writer_idle),
     .publish,
@@ -352,6 +356,7 @@ module ring_arbiter #(
       write_offset   <= '0;
       epoch          <= '0;
       ended          <= '0;
+      valid          <= '0;
       reset_state    <= RESET_IDLE;
       reset_socket   <= '0;
       drain_left     <= '0;
@@ -390,6 +395,7 @@ module ring_arbiter #(
           epoch[reset_socket]          <= lane_reset_epoch[reset_socket];
           write_offset[reset_socket]   <= '0;
           ended[reset_socket]          <= 1'b0;
+          valid[reset_socket]          <= 1'b1;
           reset_state                  <= RESET_IDLE;
         end
 

@@ -76,6 +76,7 @@ module sdram_ring #(
   output logic [7:0][31:0]     ring_offset,
   output logic [7:0]           ring_epoch,
   output logic [7:0]           ring_end,
+  output logic [7:0]           ring_valid,
   output logic                 sdram_ready
 );
 
@@ -177,6 +178,7 @@ module sdram_ring #(
     .ring_offset,
     .ring_epoch,
     .ring_end,
+    .ring_valid,
     .op_valid,
     .op_take,
     .op_write,

@@ -280,6 +280,7 @@ module bubupo_top
   logic [7:0][31:0] ring_offset;
   logic [7:0]       ring_epoch;
   logic [7:0]       ring_end;
+  logic [7:0]       ring_valid;
 
   sdram_ring #(.INIT_WAIT(SDRAM_INIT_WAIT)) u_sdram (
     .sdram_clk, .sdram_clk_pin, .sdram_rst(sdram_rst_copy[8]),
@@ -292,7 +293,7 @@ module bubupo_top
     .lane_short, .lane_reset_req, .lane_reset_epoch(lane_epoch), .lane_reset_ack(sdram_lane_ack),
     .rd_valid, .rd_ready, .rd_line, .rd_epoch, .rd_tag,
     .ret_valid, .ret_port, .ret_tag, .ret_epoch, .ret_beat, .ret_data, .ret_lost,
-    .ring_offset, .ring_epoch, .ring_end, .sdram_ready
+    .ring_offset, .ring_epoch, .ring_end, .ring_valid, .sdram_ready
   );
 
   // Lanes and their sockets
@@ -322,7 +323,7 @@ module bubupo_top
       .sdram_clk, .sdram_rst(sdram_rst_copy[s]),
       .rd_valid(rd_valid[s]), .rd_ready(rd_ready[s]), .rd_line(rd_line[s]), .rd_epoch(rd_epoch[s]), .rd_tag(rd_tag[s]),
       .ret_valid, .ret_port, .ret_tag, .ret_epoch, .ret_beat, .ret_data, .ret_lost,
-      .ring_offset(ring_offset[s]), .ring_epoch(ring_epoch[s]), .ring_end(ring_end[s]),
+      .ring_offset(ring_offset[s]), .ring_epoch(ring_epoch[s]), .ring_end(ring_end[s]), .ring_valid(ring_valid[s]),
       .emmc_clk, .emmc_rst(emmc_rst_copy[s]),
       .clock_pattern, .clock_oe, .cmd_out, .cmd_oe_n, .cmd_in, .dat_out, .dat_oe_n, .dat_in,
       .card_reset_n, .card_reset_oe, .card_detect_n, .socket_power(socket_pwr_en_o[s])

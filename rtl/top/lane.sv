@@ -49,6 +49,7 @@ module lane
   input  logic [31:0] ring_offset,
   input  logic        ring_epoch,
   input  logic        ring_end,
+  input  logic        ring_valid,
 
   // card side
   input  logic        emmc_clk,
@@ -100,7 +101,7 @@ module lane
     .sdram_clk, .sdram_rst,
     .rd_valid, .rd_ready, .rd_line, .rd_epoch, .rd_tag,
     .ret_valid, .ret_port, .ret_tag, .ret_epoch, .ret_beat, .ret_data, .ret_lost,
-    .ring_offset, .ring_epoch, .ring_end
+    .ring_offset, .ring_epoch, .ring_end, .ring_valid
   );
 
   // Dispatcher, forward decoder, copier and output stage

@@ -52,6 +52,7 @@ module tb_fetcher;
   logic [31:0] ring_offset = '0;
   logic        ring_epoch = 1'b0;
   logic        ring_end = 1'b0;
+  logic        ring_valid = 1'b1;
 
   fetcher #(.PORT(PORT)) u_dut (
     .core_clk, .core_rst,
@@ -62,7 +63,7 @@ module tb_fetcher;
     .sdram_clk, .sdram_rst,
     .rd_valid, .rd_ready, .rd_line, .rd_epoch, .rd_tag,
     .ret_valid, .ret_port, .ret_tag, .ret_epoch, .ret_beat, .ret_data, .ret_lost,
-    .ring_offset, .ring_epoch, .ring_end
+    .ring_offset, .ring_epoch, .ring_end, .ring_valid
   );
 
   // Results
@@ -352,6 +353,7 @@ module tb_fetcher;
     ring_epoch  = ~ring_epoch;
     ring_offset = '0;
     ring_end    = 1'b0;
+    ring_valid  = 1'b1;
     repeat (40) @(negedge core_clk);
     core_rst = 1'b0;
     generation     = new_generation;
@@ -575,6 +577,7 @@ module tb_fetcher;
     ring_offset = '0;
     ring_epoch  = 1'b0;
     ring_end    = 1'b0;
+    ring_valid  = 1'b0;
     repeat (6) @(negedge sdram_clk);
     sdram_rst = 1'b0;
     repeat (100) @(negedge core_clk);
@@ -593,10 +596,34 @@ module tb_fetcher;
     sdram_rst = 1'b1;
     ring_offset = '0;
     ring_epoch  = 1'b0;
+    ring_valid  = 1'b0;
     repeat (6) @(negedge sdram_clk);
     sdram_rst = 1'b0;
     repeat (100) @(negedge core_clk);
     check(lost, "SDRAM reset with no read in flight is seen too");
+
+    // SDRAM reset after the SDRAM side applied a lane reset and before the
+    // lane leaves it, so the lane adopts a cleared ring with a fresh epoch
+    @(negedge core_clk);
+    core_rst = 1'b1;
+    fwd_on   = 1'b0;
+    bwd_on   = 1'b0;
+    repeat (3) @(negedge sdram_clk);
+    ring_epoch  = 1'b1;
+    ring_offset = '0;
+    ring_end    = 1'b0;
+    ring_valid  = 1'b1;
+    repeat (10) @(negedge sdram_clk);
+    sdram_rst   = 1'b1;
+    ring_epoch  = 1'b0;
+    ring_valid  = 1'b0;
+    repeat (6) @(negedge sdram_clk);
+    sdram_rst = 1'b0;
+    repeat (40) @(negedge core_clk);
+    core_rst = 1'b0;
+    repeat (200) @(negedge core_clk);
+    check(lost, "SDRAM reset inside a lane reset leaves the ring lost");
+    ring_valid = 1'b1;
   endtask
 
   // Throughput of the shared read port

@@ -63,6 +63,7 @@ module tb_sdram_ring;
   logic [7:0][31:0] ring_offset;
   logic [7:0]       ring_epoch;
   logic [7:0]       ring_end;
+  logic [7:0]       ring_valid;
   logic             sdram_ready;
 
   sdram_ring #(
@@ -77,7 +78,7 @@ module tb_sdram_ring;
     .lane_short, .lane_reset_req, .lane_reset_epoch, .lane_reset_ack,
     .rd_valid, .rd_ready, .rd_line, .rd_epoch, .rd_tag,
     .ret_valid, .ret_port, .ret_tag, .ret_epoch, .ret_beat, .ret_data, .ret_lost,
-    .ring_offset, .ring_epoch, .ring_end, .sdram_ready
+    .ring_offset, .ring_epoch, .ring_end, .ring_valid, .sdram_ready
   );
 
   // Board delays, grade 8 mid figures of the I/O timing budget. The clock
@@ -416,6 +417,15 @@ module tb_sdram_ring;
     @(posedge eth_clk) eth_rst <= 1'b0;
     while (!sdram_ready) @(posedge sdram_clk);
     $display("[%0t] SDRAM initialised", $time);
+
+    // Reset every lane, as the station does before its first image, so that
+    // the rings take payloads. Twice, so that the epochs start at 0 again.
+    check(ring_valid == '0, "no ring takes payloads before its lane reset");
+    for (int s = 0; s < 8; s++) begin
+      lane_reset(s);
+      lane_reset(s);
+    end
+    check(ring_valid == '1 && ring_epoch == '0, "every ring valid after its lane reset");
   endtask
 
   function automatic void stop_readers();
@@ -657,6 +667,13 @@ module tb_sdram_ring;
     @(posedge core_clk) core_rst <= 1'b0;
     lane_reset(6);
     check(ring_epoch[6] == 1'b1, "lane reset after a core reset");
+
+    // An SDRAM reset leaves every ring invalid until its lane reset, and an
+    // invalid ring drops its payloads
+    check(ring_valid == 8'b0100_0000, "only the ring reset since the SDRAM reset is valid");
+    push_payload(5, ring_epoch[5], 1'b0, 0, 256, 40);
+    repeat (400) @(posedge sdram_clk);
+    check(ring_offset[5] == 0, "a ring not reset since the SDRAM reset drops payloads");
 
     // Writes after the SDRAM reset
     offset = 0;

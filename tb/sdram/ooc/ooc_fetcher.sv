@@ -22,6 +22,7 @@ module ooc_fetcher (
   input  logic [31:0] ring_offset,
   input  logic        ring_epoch,
   input  logic        ring_end,
+  input  logic        ring_valid,
   input  logic        core_rst_in,
   input  logic        sdram_rst_in,
   output logic [63:0] fwd_data,
@@ -77,7 +78,7 @@ module ooc_fetcher (
   end
 
   // SDRAM side registers
-  logic        rd_ready_q, ret_valid_q, ret_epoch_q, ret_lost_q, ring_epoch_q, ring_end_q;
+  logic        rd_ready_q, ret_valid_q, ret_epoch_q, ret_lost_q, ring_epoch_q, ring_end_q, ring_valid_q;
   logic [2:0]  ret_port_q;
   logic [4:0]  ret_tag_q;
   logic [3:0]  ret_beat_q;
@@ -98,6 +99,7 @@ module ooc_fetcher (
     ring_offset_q <= ring_offset;
     ring_epoch_q  <= ring_epoch;
     ring_end_q    <= ring_end;
+    ring_valid_q  <= ring_valid;
     rd_valid      <= rd_valid_d;
     rd_line       <= rd_line_d;
     rd_epoch      <= rd_epoch_d;
@@ -117,7 +119,7 @@ module ooc_fetcher (
     .rd_valid(rd_valid_d), .rd_ready(rd_ready_q), .rd_line(rd_line_d), .rd_epoch(rd_epoch_d), .rd_tag(rd_tag_d),
     .ret_valid(ret_valid_q), .ret_port(ret_port_q), .ret_tag(ret_tag_q), .ret_epoch(ret_epoch_q),
     .ret_beat(ret_beat_q), .ret_data(ret_data_q), .ret_lost(ret_lost_q),
-    .ring_offset(ring_offset_q), .ring_epoch(ring_epoch_q), .ring_end(ring_end_q)
+    .ring_offset(ring_offset_q), .ring_epoch(ring_epoch_q), .ring_end(ring_end_q), .ring_valid(ring_valid_q)
   );
 
 endmodule

@@ -36,6 +36,7 @@ module ooc_sdram_ring (
   output logic [7:0][31:0] ring_offset,
   output logic [7:0]       ring_epoch,
   output logic [7:0]       ring_end,
+  output logic [7:0]       ring_valid,
   output logic             sdram_ready
 );
 
@@ -83,7 +84,7 @@ module ooc_sdram_ring (
   logic [3:0]       ret_beat_d;
   logic [31:0]      ret_data_d;
   logic [7:0][31:0] ring_offset_d;
-  logic [7:0]       ring_epoch_d, ring_end_d;
+  logic [7:0]       ring_epoch_d, ring_end_d, ring_valid_d;
 
   always_ff @(posedge sdram_clk) begin
     rd_valid_q  <= rd_valid;
@@ -101,6 +102,7 @@ module ooc_sdram_ring (
     ring_offset <= ring_offset_d;
     ring_epoch  <= ring_epoch_d;
     ring_end    <= ring_end_d;
+    ring_valid  <= ring_valid_d;
     sdram_ready <= ready_d;
   end
 
@@ -128,7 +130,7 @@ module ooc_sdram_ring (
     .rd_valid(rd_valid_q), .rd_ready(rd_ready_d), .rd_line(rd_line_q), .rd_epoch(rd_epoch_q), .rd_tag(rd_tag_q),
     .ret_valid(ret_valid_d), .ret_port(ret_port_d), .ret_tag(ret_tag_d), .ret_epoch(ret_epoch_d),
     .ret_beat(ret_beat_d), .ret_data(ret_data_d), .ret_lost(ret_lost_d),
-    .ring_offset(ring_offset_d), .ring_epoch(ring_epoch_d), .ring_end(ring_end_d), .sdram_ready(ready_d)
+    .ring_offset(ring_offset_d), .ring_epoch(ring_epoch_d), .ring_end(ring_end_d), .ring_valid(ring_valid_d), .sdram_ready(ready_d)
   );
 
 endmodule
