@@ -1,6 +1,11 @@
 // Loopback stand-in for the device, checks the testbench models alone
 
-module bubupo_top (
+module bubupo_top #(
+  // Taken for the device's parameter and not used
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int PHY_RESET_CYCLES = 750000
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  logic        clk25_i,
   input  logic        rst_n_i,
   output logic        programn_o,
