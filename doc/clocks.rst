@@ -375,8 +375,8 @@ access in the same request reaches running logic.
    * - ``sdram``
      - The SDRAM is initialised again and every ring's contents are lost.
        Every active lane stops with a ring-lost status. The ring-write FIFO
-       keeps its pointers, and its SDRAM end drops payloads until the
-       socket's next lane reset.
+       resets at both ends, so the payloads queued in it are lost too, and
+       every ring drops payloads until its socket's next lane reset.
    * - ``core``
      - Every lane and the register bus restart. Each eMMC engine aborts its
        bulk write and reports it.
@@ -384,9 +384,11 @@ access in the same request reaches running logic.
      - Every engine returns to idle with the card clock stopped and the
        socket outputs at high impedance.
    * - One lane
-     - The lane's core and eMMC parts, its arbiter port, its socket's write
-       offset in the SDRAM domain and its transport state reset, and the
-       socket's epoch bit flips.
+     - The lane's own reset holds its core and eMMC parts. The SDRAM side
+       lets the socket's queued ring writes drain, takes the new epoch, zeroes
+       the write offset, marks the ring valid and drops the port's pending
+       read. The transport takes the new epoch and tag and zeroes the socket's
+       offsets.
 
 A reset of ``rgmii_rx`` alone must lose only the partial frame. The frame
 FIFO's write side keeps its last committed write pointer through the reset
@@ -405,11 +407,19 @@ committed (a writer) or reads on and drops what it reads (a reader). The host
 transport document gives this in full for the frame FIFO and the ring-write
 FIFO.
 
-A lane reset flips its socket's epoch bit. Ring writes, read returns and
-offset snapshots carry the epoch, and every side drops those of the old one.
-The reset ends only when the SDRAM and eth sides have acknowledged it over
-their handshakes, and reads lost to an SDRAM reset count as returned, so a
-lane reset after an SDRAM reset still ends.
+A lane reset is a four-phase request from the socket's sequencer on
+``core_clk`` to the SDRAM side, the transport and the eMMC engine, with the
+new epoch and stream tag as held data. The SDRAM side and the transport take
+the epoch by value, and each side acknowledges. The sequencer drops the request once all three have
+acknowledged, and holds ``lane_rst`` until the SDRAM and eth
+acknowledgements have fallen again. ``lane_rst`` is the lane's own reset
+only, and the lane adds ``core_rst`` to it. Ring writes, read returns and
+offset snapshots carry the epoch, and the side that receives them drops
+those of another epoch. An SDRAM reset clears the SDRAM side's
+acknowledgements, and the SDRAM side serves a request that is still up when
+it leaves reset, so a lane reset during or after an SDRAM reset still ends.
+The host transport document gives the sequence and the timing margins that
+it relies on.
 
 Every reset must be tested alone, in mid-traffic, and with a transfer in the
 first cycle after it ends.

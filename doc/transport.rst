@@ -36,7 +36,8 @@ A DATA message is accepted only if all of these hold:
 4. The offset equals the expected offset.
 5. ``(offset + length − release) mod 2^32 ≤ W``, so the payload fits in the
    ring above the release offset.
-6. The ring-write FIFO has room for the whole payload and a free command slot.
+6. The ring-write FIFO has at least ``2 + ceil(length / 4)`` free words, room
+   for the payload and its header and offset words.
 7. The payload is 1 to 1,024 bytes, and exactly 1,024 bytes unless the end
    flag is set.
 
@@ -497,103 +498,275 @@ gives what each reset alone does to the transport. The details follow it.
        reply, station address and ACK requests are cleared. DATA is refused
        and no ACK is sent until every socket has been reloaded.
    * - ``sdram``
-     - Ring contents are lost. The ring-write FIFO is cleared at both ends, as
-       in an eth reset. The lanes stop with ``RING_LOST``, which the ACKs
-       report, and the SDRAM side drops every payload of a socket until that
-       socket's next lane reset.
+     - Ring contents are lost, and the ring-write FIFO is cleared at both
+       ends, as in an eth reset. Its eth end stays in reset for as long as the
+       SDRAM reset lasts, so DATA that arrives meanwhile fails rule 6 and is
+       dropped and acknowledged, and a payload being copied is rolled back.
+       No ring takes payloads until its socket's next lane reset, and
+       running lanes stop with ``RING_LOST``, which the ACKs report.
    * - ``core``
-     - Register operations return ``IN_RESET`` until the reset ends. Board
-       control then resets every lane, so that every stream closes with a new
-       epoch, because the transport drops lane snapshots whose epoch differs
-       from the socket's.
+     - Register operations return ``IN_RESET`` until the reset ends. Every
+       lane restarts idle, and every lane reset sequencer restarts with epoch
+       0, which need not be the epoch that the SDRAM side and the transport
+       hold for the socket. While they differ, the transport ignores the
+       lane's snapshots, so the ACKs keep the socket's last release offset
+       and status until you reset the lane.
    * - One lane
      - The socket's stream closes and reopens with a new epoch and tag, as
-       below.
+       below. The ring-write FIFO is not reset. The SDRAM side drains it
+       before the flip.
+
+Lane reset
+~~~~~~~~~~
+
+A lane reset closes a socket's stream and opens the next one. You start
+every stream with one, the first after power-up too, because the SDRAM side
+writes a socket's ring only after that socket's lane reset. Write
+``BOARD.LANE_RESET`` with the socket and the tag of the next stream. The
+write is answered at once while the reset runs, and ``BOARD.LANE_BUSY``
+shows the socket's bit until the reset has ended.
+
+The socket's sequencer (``lane_reset_ctrl``) on ``core_clk`` inverts its
+epoch bit, takes the tag and asserts ``lane_rst``, the lane's own reset,
+which holds the lane's fetcher, decoders and eMMC engine. It raises a
+four-phase request to the SDRAM side, the transport and the eMMC engine.
+The epoch and tag are held data. They are stable from before the request
+rises until it falls, and each side reads them only after it has
+synchronized the request. Each side sets the epoch to the request's value
+rather than toggling its own, so a side that its own reset cleared comes
+back in step.
+
+.. list-table:: Lane reset, by side
+   :header-rows: 1
+
+   * - Side
+     - On the request
+     - Acknowledges
+   * - SDRAM side (``ring_arbiter``)
+     - Counts the ring-write FIFO words that it can see when it takes the
+       request, and lets that many reach the ring writer under the old epoch
+       (the drain). Then holds the writer before its next payload and, once
+       the writer is idle, sets the socket's epoch to the request's, zeroes
+       the write offset and end flag, sets the ring valid bit and drops the
+       port's pending read (the flip).
+     - after the flip
+   * - Transport (``socket_table``)
+     - Sets the socket's epoch and tag, zeroes the expected and release
+       offsets, sets the status to ``IDLE``, clears ``ENDED`` and the ACK
+       request, and marks the socket in reset.
+     - when the entry is written
+   * - eMMC engine
+     - Resets with ``lane_rst``, which crosses to ``emmc_clk`` through a
+       reset synchronizer.
+     - when the reset has reached ``emmc_clk``
+
+The SDRAM side serves one request at a time, the lowest socket first. When
+all three acknowledgements are in, the sequencer drops the request. The
+SDRAM side drops its acknowledgement when it sees the request fall, and the
+transport clears its in-reset mark and its acknowledgement together. The
+sequencer keeps ``lane_rst`` asserted until both have fallen, and then the
+reset ends.
+
+Out of reset, the fetcher ignores the first write-offset snapshot, because
+it may have been captured before the flip, and adopts the epoch, write
+offset and end flag of the second. Its reads carry that epoch.
+
+While the socket is in reset, its DATA is dropped without acknowledgement
+and its lane and eMMC registers answer ``IN_RESET``. The station waits for
+the reply to its lane reset write before it sends the new stream, and it
+sends that stream with the new tag. Its retransmission timer covers DATA
+that arrives while the reset is still in progress.
+
+The old stream is kept out of the new one as follows.
+
+* DATA of the old stream that is still on the link carries the old tag and
+  is dropped by rule 2. The station increments the tag at every lane reset.
+  The 8-bit tag separates the station's streams on the link, where frames
+  can be delayed for longer, and the 1-bit epoch separates the two sides'
+  traffic inside the device.
+* Payloads in the ring-write FIFO when the SDRAM side takes the request are
+  drained before the flip. The writer takes each one under the old epoch,
+  so it is written at the old write offset or dropped, and none of them is
+  still queued when a later reset brings the epoch bit back to the same
+  value.
+* A payload that the transport accepted before it applied the request, and
+  committed after the SDRAM side counted the FIFO, carries the old epoch.
+  The writer takes it before the flip, at the old write offset, or after the
+  flip, and then drops it for its epoch.
+* The arbiter drops a read request of another epoch than the socket's, and
+  the flip drops the port's pending read. The fetcher keeps only returns of
+  its own port in the SDRAM side's current epoch.
+* The lane snapshots carry the sequencer's epoch and show the lane inactive
+  while it is in reset. The transport drops every lane snapshot whose epoch
+  differs from the socket's.
+
+Ring loss
+~~~~~~~~~
+
+An SDRAM reset clears every socket's epoch, write offset, end flag and ring
+valid bit. The ring writer drops payloads for a socket whose ring is not
+valid, as for one whose stream has ended, so no ring takes payloads from an
+SDRAM reset until its socket's next lane reset.
+
+Once it has adopted its state, the fetcher reports a lost ring when it sees
+the SDRAM side in reset, or when the second or any later snapshot shows the
+ring not valid or an epoch other than the one it adopted. A running lane
+then stops with ``RING_LOST``, and an idle one stops with it as soon as it
+is started. An SDRAM reset that comes after the sequencer has dropped its
+request, but before the lane has left its reset, therefore leaves the lane
+with a lost ring, and you reset the lane again. If the request is still up
+when the SDRAM side leaves its reset, the SDRAM side drains and flips again,
+and the lane reset ends with a valid ring.
 
 Eth reset and reload
 ~~~~~~~~~~~~~~~~~~~~
 
-The eth reset clears both ends of the ring-write FIFO at once. When the SDRAM
-side sees the clear, it abandons the payload it is writing, or finishes it and
-publishes it if its last beat was already written, and then sends a
-``CLEAR_DONE`` marker on the same channel that carries the published write
-offsets from ``sdram_clk`` to ``eth_clk``. That channel is a handshake with
-held data and delivers in order. After ``CLEAR_DONE``, the SDRAM side sends a
-fresh snapshot (socket, epoch, write offset, end flag) of every socket.
+The eth reset clears the transport and both ends of the ring-write FIFO. The
+FIFO's SDRAM end is reset with its eth end, which stops the ring writer at
+once. A payload that the writer holds is abandoned without being published,
+even if its lines are already in the SDRAM.
 
-After its reset the transport discards every write-offset snapshot that
-arrives before ``CLEAR_DONE``. Each socket is reloaded when the transport
-holds both a write-offset snapshot received after ``CLEAR_DONE`` and a lane
-snapshot (epoch, tag, release offset, status) from ``core_clk``, with equal
-epochs. The socket's expected offset becomes the write offset, and its
-``ENDED`` flag the snapshot's end flag. When every socket is reloaded, the
-transport accepts DATA and sends ACKs again. Expected offsets can move back
-in a reload, because payloads that were in the ring-write FIFO were lost, and
-the station's go-back-N resends exactly those.
+After its reset the transport takes a socket's write-offset snapshots
+(epoch, write offset, end flag) from ``sdram_clk`` only from the second one
+on, because the first may have been captured before the reset. A socket is
+reloaded when it holds such a snapshot and a lane snapshot (epoch, tag,
+release offset, status) from ``core_clk`` that shows the lane out of reset,
+and the two epochs are equal. The socket's expected offset becomes
+the write offset, its ``ENDED`` flag the snapshot's end flag, and its tag,
+release offset and status come from the lane snapshot. This holds for a
+finished or stopped lane too, which then accepts no DATA by rule 3. When
+every socket is reloaded, the transport accepts DATA and sends ACKs again.
+Expected offsets can move back in a reload, because payloads that were in
+the ring-write FIFO were lost, and the station's go-back-N resends exactly
+those.
 
-Two kinds of socket are reloaded differently:
-
-* A socket whose lane has finished or stopped is reloaded from the lane
-  snapshot alone, with its expected offset set to its release offset. It
-  accepts no DATA, so its expected offset only has to be defined, and after
-  an SDRAM reset its write offset may never match its epoch again.
-* A socket whose lane reset request is up when the transport leaves reset
-  takes the request's values, as in Lane reset below, and counts as reloaded.
+A socket whose lane reset request is up when the transport leaves reset
+takes the request's values, as in Lane reset above, and counts as reloaded.
 
 The lane snapshots cross from ``core_clk`` in order, one at a time, so the
 release offset never moves back within an epoch. A snapshot that was in the
 crossing during the reset only gives an older release offset, which is safe.
 
-The SDRAM side writes a payload only if the socket's epoch is current and the
-offset equals the socket's write offset. After a correct reload no payload
-fails that test, and the models check that it never happens. The test is kept
-as a guard.
+The SDRAM side writes a payload only if the socket's ring is valid, its
+stream has not ended, the payload's epoch is the socket's and its offset is
+the socket's write offset. After a correct reload no payload of a valid ring
+fails that test, and the models check that it never happens. The test is
+kept as a guard.
 
-Lane reset
-~~~~~~~~~~
+The reload needs the SDRAM side's epoch to equal the lane's. An SDRAM reset
+clears the SDRAM side's epochs to 0 and leaves the lanes' epochs alone, so
+after an SDRAM reset followed by an eth reset, a socket whose lane has epoch
+1 and has not been reset since is never reloaded. Because rule 1 and the
+ACKs wait for every socket, the device then accepts no DATA and sends no ACK
+on any socket until you reset that lane. Register requests are answered as
+usual. This is a limit of the specification and is not fixed. You reset
+every lane after ``RING_LOST`` anyway, and that completes the reload.
 
-Writing a socket's lane reset register starts a four-phase handshake from
-``core_clk`` to the transport and the SDRAM side. The request carries the new
-epoch (the old one inverted) and the new stream tag (the register's bits
-7:0). Each side sets those values rather than toggling its own, so a side
-that was itself in reset applies the request correctly when it comes out.
+Eth reset during a lane reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. The lane's core and eMMC parts are held in reset, and the lane takes the
-   new epoch.
-2. The transport sets the socket's epoch and tag, zeroes its expected and
-   release offsets, clears ``ENDED``, and marks the socket in reset. It then
-   pushes a reset marker (socket, new epoch) into the ring-write FIFO behind
-   every payload of the old stream, and acknowledges. It waits for a free
-   command slot and for any accepted payload still being copied in R4.
-3. The SDRAM side applies the reset when the marker reaches the head of the
-   FIFO. It sets the socket's epoch, zeroes the write offset and end flag,
-   resets the lane's arbiter port, and acknowledges.
-4. The core side ends the reset when both acknowledgements are in and no
-   snapshot of the socket is in flight on any crossing. It removes the
-   request, and the transport clears the in-reset mark when it sees the
-   request go.
+An eth reset clears the socket's in-reset mark and the transport's
+acknowledgement with the rest of the socket table. It also clears both ends
+of the ring-write FIFO, which ends a drain in progress. If the request is
+still up when the transport leaves reset, the transport applies it again
+and acknowledges it again, and the socket counts as reloaded. If the
+sequencer has already dropped the request, the socket is reloaded as under
+Eth reset and reload, once the lane snapshot shows the lane out of reset.
 
-Because the marker follows every old payload through the same FIFO, no
-payload of the old stream can reach the SDRAM side after its write offset is
-zeroed, however long the FIFO waits. Because the reset waits for the
-crossings to drain, no old snapshot can arrive after it ends, so one epoch bit
-is enough. An eth reset during a lane reset loses the marker with the FIFO.
-The transport then applies the still-raised request again after its reload
-and pushes the marker again. A marker that arrives after its reset has ended
-only zeroes a write offset that is already 0.
+Timing margins
+~~~~~~~~~~~~~~
 
-While the socket is in reset, its DATA is dropped without acknowledgement and
-its register block answers ``IN_RESET``. Read returns, write-offset snapshots
-and lane snapshots of the old epoch are dropped by whichever side receives
-them. The station waits for the reply to its lane reset write before it sends
-the new stream, and it sends that stream with the new tag. DATA of the old
-stream that is still on the link carries the old tag and is dropped. Its
-retransmission timer covers DATA that arrives while the reset is still in
-progress.
+The lane reset relies on five timing margins. The lane reset model checks
+that each one is needed (see Protocol models). None of them is checked in
+the routed design.
 
-The 1-bit epoch separates the two sides' traffic inside the device across one
-reset. The 8-bit tag separates the station's streams on the link, where frames
-can be delayed for longer. The station increments the tag at every lane reset.
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Rule
+     - Size
+   * - Commit crossing
+     - A payload that the transport committed to the ring-write FIFO before
+       the ``LANE_RESET`` write was executed must be visible to the SDRAM
+       side when it counts the FIFO for its drain.
+     - The committed pointer crosses as held data in a few cycles of each
+       clock, under 100 ns. The write reaches the count only after the
+       REG_REQ behind the payload has been read, the write has crossed to
+       ``core_clk`` and through board control, and the request has passed
+       its synchronizer on ``sdram_clk``.
+   * - Snapshot crossings
+     - A word held in a snapshot crossing (SDRAM state to the fetcher, SDRAM
+       state to the transport, lane state to the transport) when a lane
+       reset is written must be delivered before the socket's next lane
+       reset is written.
+     - A crossing delivers its held word within four cycles of the
+       receiving clock (at most 54 ns) once both clocks run. The next write
+       needs the current reset to end, and after an eth reset it needs a new
+       frame to arrive.
+   * - Eth acknowledgement
+     - After an eth reset, the sequencer must see the transport's
+       acknowledgement fall before the SDRAM side captures the state from
+       which the transport reloads.
+     - The acknowledgement falls at the sequencer within three ``core_clk``
+       cycles (40 ns). The transport's receiver takes one word after its
+       reset before it asks for the next, which puts that capture about
+       50 ns after the reset.
+   * - SDRAM acknowledgement
+     - After an SDRAM reset, the sequencer must see the SDRAM side's
+       acknowledgement fall before the SDRAM side leaves its reset. A
+       request dropped on the stale acknowledgement then ends as an SDRAM
+       reset just after the lane reset, or in a second drain and flip that
+       the SDRAM side completes before the transport can commit a payload of
+       the new stream.
+     - Three ``core_clk`` cycles (40 ns), against an SDRAM reset that lasts
+       at least 64 ``core_clk`` cycles (853 ns) when you request it.
+   * - Controller start-up
+     - A running fetcher must see an SDRAM reset before any read of the
+       reset SDRAM returns.
+     - The fetcher sees the reset within three ``core_clk`` cycles (40 ns).
+       The controller serves no read until it has initialised again, which
+       takes about 100 ``sdram_clk`` cycles (0.85 µs) after the reset ends
+       (16 cycles of wait, a precharge and eight refreshes), and 24,000
+       cycles (200 µs) at power-up.
+
+Lane reset checks
+~~~~~~~~~~~~~~~~~
+
+The lane reset model (under Protocol models) checks the sequence, the drain
+and flip, the fetcher's snapshot rule and the ring valid bit against an eth
+reset and an SDRAM reset, and shows each timing margin above to be needed.
+The RTL testbenches below check the same cases in the RTL. The unit results
+are from their last run, and the top-level scenarios run in CI with the
+top-level testbench, which records their results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Cases
+     - Last result
+   * - SDRAM unit ``tb_sdram_ring``, tests ``writer`` and ``resets``
+     - A lane reset flips the epoch and zeroes the write offset, old-epoch
+       payloads queued at the reset and pushed during it are dropped, two
+       resets in a row write no payload of the first epoch, no ring takes
+       payloads before its lane reset, and a ring not reset since an SDRAM
+       reset drops its payloads.
+     - 21 and 12 checks passed, 0 failed
+   * - Fetcher ``tb_fetcher``, tests ``reset`` and ``lost``
+     - Returns of the old epoch that arrive after a lane reset are dropped
+       (44 beats), an SDRAM reset stops the lane with a lost ring, and an
+       SDRAM reset inside a lane reset leaves the ring lost.
+     - 3 and 5 checks passed, 0 failed
+   * - Top level ``lane_reset_queued``
+     - A lane reset right behind DATA still in the ring-write FIFO while
+       seven lanes load the SDRAM, then a new image
+     - in CI
+   * - Top level ``lane_reset_card_pull``, ``lane_reset_sdram_reset`` and
+       ``core_reset``
+     - A lane reset after a card pull, after an SDRAM reset and after a core
+       reset, each followed by a new image checked bit-exact
+     - in CI
 
 The rgmii_rx reset and the frame FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -645,33 +818,34 @@ UDP 2, DATA header 4) behind its descriptor.
    * - R2 lookup
      - For DATA, read the socket's entry and lock the socket table.
      - Socket entry (tag, epoch, expected, release, status, ``ENDED``, in
-       reset), reload flag, ring-write FIFO free words and slots
+       reset), reload flag, ring-write FIFO free words (``ring_wr_free``)
      -
    * - R3 decide
-     - Apply the accept rules. On accept, push the ring-write command
-       (socket, epoch, offset, length, end) and reserve the payload's words.
-       Set the socket's ACK request when the rules say so. For REG_REQ, decide
-       execute, replay or drop. For ARP and ICMP, claim the reply buffer if
-       it is free. Release the lock and the R0 stall.
+     - Apply the accept rules. On accept, start the ring-write stream, whose
+       header word (socket, epoch, end, length) and offset word go to the
+       FIFO in the next two cycles. Set the socket's ACK request when the
+       rules say so. For REG_REQ, decide execute, replay or drop. For ARP and
+       ICMP, claim the reply buffer if it is free. Release the lock and the
+       R0 stall.
      - Register state
      - Expected offset and ``ENDED`` on accept, ACK pending bit, register
        state, station address
    * - R4 payload
-     - Move the payload words, one per cycle, to the ring-write FIFO, the
-       request buffer (REG_REQ) or the echo buffer, or discard them. After the
-       last word of an accepted payload, commit the ring-write command to the
-       SDRAM side.
+     - Move the payload words, one per cycle, to the ring-write FIFO (two
+       cycles behind, after the header and offset words), the request buffer
+       (REG_REQ) or the echo buffer, or discard them. The last word of an
+       accepted payload commits it to the SDRAM side.
      -
-     - Ring-write FIFO data and committed command pointer
+     - Ring-write FIFO words and committed pointer
    * - TX
      - Build the next frame: cached or new REG_RSP, ARP reply, ACK, echo reply
      - Socket entry of the ACK's socket, ACK pending bits
      - ACK pending bit cleared
 
 R2 and R3 take one cycle each, so each frame costs two stall cycles between
-header and payload. There is no other stall. Payload space is reserved in R3,
-so R4 never waits, and the request and echo buffers are claimed in R3, so
-they never block either.
+header and payload. There is no other stall. The ring-write FIFO never
+stalls R4, because R2 has checked its room, and the request and echo buffers
+are claimed in R3, so they never block either.
 
 The socket table has other writers besides R3: the lane snapshot (release
 offset and status, applied only when its epoch equals the entry's), the lane
@@ -685,14 +859,16 @@ words.
 
 There is no bypass. The next frame's R2 comes at least 17 cycles after this
 frame's R3 (descriptor and header), so every read sees every earlier write.
-The same spacing means that the free space read in R2 never includes a payload
-still being copied, so reserving in R3 and counting only committed commands
-give the same result. The reservation is kept because it stays right if the
-spacing ever shrinks.
+R2 checks rule 6 against the FIFO's free count, and nothing is reserved for
+the payload. A payload's last word is written two cycles after R4 takes it
+and is in the free count two cycles later, and the next frame's R2 comes at
+least 17 cycles after that R4 cycle, so R2 always sees every word of the
+payload before. A pipeline that overlapped frames would need a reservation.
 
-A lane reset also pushes its marker into the ring-write FIFO. It waits while
-an accepted payload is between R3 and its commit at the end of R4, so that the
-marker is queued behind that payload.
+A lane reset writes the socket entry through the same port and does not wait
+for R4. A payload accepted before it keeps the epoch that R2 read and is
+committed after the write, and the SDRAM side treats it as Lane reset
+describes.
 
 The register state is read and written in R3 alone, in one cycle. Its other
 writer is the register master, which clears the busy flag and stores the
@@ -704,9 +880,47 @@ stays set, so the ACK built from the entry before R3's write is followed by
 another with the new state. The ACK timer sets the pending bits of all open
 streams in one cycle.
 
-The ring-write FIFO holds 4 KiB of payload as 1,024 words of 32 bits and four
-commands. Its free space on the eth side counts reserved words, and the SDRAM
-side sees a command only after its last payload word is written.
+The ring-write FIFO (``ring_write_fifo``) holds 2,048 words of 32 bits
+(``FIFO_BITS`` is 11 in ``sdram_ring``). It has no separate command store.
+Every accepted payload is written as the words below, and the ring writer on
+``sdram_clk`` reads them in the same order.
+
+.. list-table:: Ring-write FIFO words of one payload
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0, header
+     - Bits 31:29 socket, bit 28 epoch (as R2 read it), bit 27 end flag,
+       bits 10:0 length in bytes, other bits 0
+   * - 1, offset
+     - Stream offset of the first payload byte
+   * - 2 onward
+     - ``ceil(length / 4)`` payload words in stream order, the first byte in
+       bits 7:0. Bytes beyond the length in the last word are ignored.
+
+A 1,024-byte payload therefore takes 2 + 1,024 / 4 = 258 words. Seven of them
+take 7 × 258 = 1,806 words, and an eighth would need 2,064, so the FIFO holds
+seven full payloads (7 KiB). At the link's full rate a payload arrives every
+1,106 byte times (8.85 µs), so an empty FIFO fills in 7 × 8.85 = 62 µs of
+line-rate DATA while the SDRAM side takes none, and the transport then drops
+DATA.
+
+The eth side's free count (``ring_wr_free``) is 2,048 less the words written
+since the read pointer it last saw. The write pointer moves on every word, so
+a payload still being copied counts as far as it has been written. The read
+pointer reaches ``eth_clk`` in Gray code through two flops, so space that the
+SDRAM side frees shows a few cycles late, which only hides room that exists.
+The SDRAM side sees a payload only when its last word has moved the committed
+pointer, which crosses as held data.
+
+Both ends of the FIFO are reset by ``fifo_reset_any`` in ``sdram_ring``, the
+OR of the eth and SDRAM resets synchronized into each domain, so a reset of
+either domain clears the whole FIFO. A lane reset does not touch it. After the
+room check the FIFO refuses a word only while its write side is in reset,
+which under a payload in R4 means an SDRAM reset. The transport then marks the
+payload broken and, instead of committing it, moves the write pointer back to
+the committed pointer, so the SDRAM side never sees any of it.
 
 Sizes and timers
 ----------------
@@ -743,20 +957,24 @@ Sizes and timers
    * - Frame FIFO
      - 4 KiB, 1,024 × 32
    * - Ring-write FIFO
-     - 4 KiB of payload, 4 commands
+     - 2,048 × 32, seven 1,024-byte payloads with their header and offset
+       words
    * - Largest frame
      - 1,518 bytes with FCS
 
 Protocol models
 ---------------
 
-Two Murphi models in ``model/`` check the rules above before the RTL is
-written. ``make -C model`` generates, compiles and runs every scenario of
-both and fails on any error, on a model that does not complete, on a run
-that explores no states, on a model that takes over five minutes, and when
-rumur is missing. ``make -C model mutants`` runs the planted faults below and
-fails unless each one is reported. You need Debian's ``rumur``. The verifiers
-are compiled with ``cc -O2 -mcx16``.
+Three Murphi models in ``model/`` check the rules above. ``make -C model``
+generates, compiles and runs every scenario of the three and fails on any
+error, on a model that does not complete, on a run that explores no states,
+on a model that takes over five minutes, and when rumur is missing.
+``make -C model reset-long`` runs the lane reset model's longest scenario,
+and ``make -C model reset-margins`` drops each timing margin of the lane
+reset in turn and fails unless every run reports an error.
+``make -C model mutants`` runs the planted faults below and fails unless each
+one is reported. You need Debian's ``rumur``. The verifiers are compiled
+with ``cc -O2 -mcx16``.
 
 ``transport.m`` is the message-level model. It has a station with a go-back-N
 sender for two sockets and a register client with session and sequence
@@ -776,6 +994,29 @@ register state and reply cache, the ACK pending bits with the ACK timer, the
 SDRAM side with the ``CLEAR_DONE`` crossing, and the lane reset handshake.
 A frame is two words, a header and a payload. The receive MAC sends at most
 three frames, and the pointers start at 5 so that they wrap within a run.
+Its ring-write FIFO counts room in command slots and reserves a payload's
+slot in R3, whereas the RTL has no slots, writes each payload's header and
+offset words inline and checks free words in R2 without a reservation.
+
+The message and pipeline models were written before the RTL. Both apply a
+lane reset through a reset marker that follows the old payloads through the
+ring-write FIFO, and the pipeline model reloads after an eth reset on a
+``CLEAR_DONE`` marker. The RTL has neither. It drains the FIFO at the SDRAM
+side and reloads from the second write-offset snapshot, as described above.
+What these two models show about a lane reset therefore holds for the marker
+design only. The lane reset as built is checked by the third model.
+
+``lane_reset.m`` is the lane reset as built, for one socket. It has the
+sequencer with its synchronized acknowledgements, the fetcher's core side
+with its snapshot count, adopted epoch and lost flag, the socket entry and
+R4, a ring-write FIFO of two payloads with each payload's commit crossing,
+the SDRAM side's drain, flip, ring valid bit and ring writer with its offset
+and epoch test, and a ring of two payloads. The three snapshot crossings are
+one-word held channels whose receiver may take the held word again after its
+own reset. The station starts up to two lane resets and may send DATA of any
+stream started so far at any offset. A scenario may add one eth reset or one
+SDRAM reset, which may come at any time. Each timing margin under Lane reset
+is a constant of the model, so that a run can drop it.
 
 Each model checks these properties. An unexpected message in a state is an
 error.
@@ -795,12 +1036,12 @@ error.
      - assertion at every ring write
    * - A payload reaching the SDRAM side is of the current epoch and at the
        write offset, so the guard never acts
-     - both
+     - transport, pipeline
      - assertion
    * - The expected offset stays within the window above the release offset,
        never falls below the write offset, and equals the write offset plus
        the queued payloads
-     - both
+     - transport, pipeline
      - invariants
    * - The release offset and the published write offset never move back
        within an epoch
@@ -830,7 +1071,22 @@ error.
    * - Progress: from every reachable state, a state in which every stream has
        finished and the station's requests have completed can be reached
        (transport), or in which the pipeline has drained (pipeline)
-     - both
+     - transport, pipeline
+     - rumur ``liveness`` property
+   * - No payload of the current stream is dropped, and no payload of
+       another stream is written to the ring
+     - lane reset
+     - assertions at every ring write
+   * - Every byte the lane reads belongs to its own stream
+     - lane reset
+     - assertion at every lane read
+   * - A live lane never holds a published offset of an older stream, and a
+       ring lost after the lane reset is reported
+     - lane reset
+     - invariants
+   * - Progress: every lane reset ends, and the last stream finishes or
+       reports a lost ring
+     - lane reset
      - rumur ``liveness`` property
 
 The progress check is rumur's ``liveness`` property. From every reachable
@@ -843,13 +1099,15 @@ Scenarios
 ~~~~~~~~~
 
 A run with every event at once did not finish: the message model passed
-126 million states in 10 minutes. Each model therefore runs one scenario per
-pair of events, selected by constants in the model, as the table gives. The
-times are verifier times on the 15-core build machine with a load average of
-13 to 23 from other jobs. Generation and compilation add 8 to 14 s a
-scenario. In the last run ``make -C model`` took 194 s for the message model
-and 227 s for the pipeline model, both within the five-minute limit that the
-makefile enforces, and ``make -C model mutants`` took 2 min 31 s. Under a
+126 million states in 10 minutes. The message and pipeline models therefore
+run one scenario per pair of events, and the lane reset model one per domain
+reset, selected by constants in the model, as the table gives. The times are
+verifier times on the 15-core build machine with a load average of 7 to 23
+from other jobs. Generation and compilation add 8 to 14 s a scenario. In the
+last runs ``make -C model`` took 194 s for the message model, 227 s for the
+pipeline model and 60 s for the lane reset model, each within the
+five-minute limit that the makefile enforces, and ``make -C model reset-long``
+took 62 s. ``make -C model mutants`` reported all 16 planted faults. Under a
 heavier load the pipeline model comes closest to the limit.
 
 .. list-table::
@@ -907,6 +1165,58 @@ heavier load the pipeline model comes closest to the limit.
      - eth reset, REG_REQ frames
      - 392,388
      - 6
+   * - ``reset_lane``
+     - two lane resets
+     - 39,443
+     - 1
+   * - ``reset_lane_eth``
+     - one lane reset and an eth reset
+     - 2,543,824
+     - 35
+   * - ``reset_lane_sdram``
+     - two lane resets and an SDRAM reset
+     - 120,452
+     - 2
+   * - ``reset_lane_eth_two`` (``reset-long``)
+     - two lane resets and an eth reset, safety only
+     - 36,882,611
+     - 53
+
+The lane resets of ``transport_lane``, ``transport_restart_lane``,
+``transport_lane_eth``, ``pipeline_lane`` and ``pipeline_lane_eth`` are those
+of the marker design.
+
+``make -C model reset-margins`` runs the lane reset model once for each
+margin under Timing margins, with that margin dropped, on one thread. Every
+run must report an error, and the last run (2 min 14 s in all) gave these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin dropped
+     - Events
+     - Reported as
+     - Seconds
+   * - Commit crossing (``MARGIN_COMMIT``)
+     - two lane resets
+     - a payload of another stream written to the ring
+     - 0
+   * - Snapshot crossings (``MARGIN_CROSSING``)
+     - two lane resets and an eth reset
+     - a payload of another stream written to the ring
+     - 34
+   * - Eth acknowledgement (``MARGIN_ACK``)
+     - one lane reset and an eth reset
+     - liveness violated: the new stream never finishes
+     - 67
+   * - SDRAM acknowledgement (``MARGIN_SDRAM_ACK``)
+     - two lane resets and an SDRAM reset
+     - a payload of the current stream dropped
+     - 0
+   * - Controller start-up (``MARGIN_INIT``)
+     - two lane resets and an SDRAM reset
+     - the lane read a byte that is not its own stream's
+     - 0
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -940,7 +1250,27 @@ What the models leave out
 * The station's probe is allowed only while the device has lost the station
   address, which is the only case in which 2 ms pass without an ACK when the
   periodic ACK works. SDRAM and core resets, lane errors other than a stop,
-  ARP, ICMP and framing are not modelled.
+  ARP, ICMP and framing are not in these two models.
+
+The lane reset model leaves out these.
+
+* The core reset. A core reset, with the sequencer's epoch back at 0, is
+  covered only by the top-level scenario ``core_reset``.
+* More than one socket. The SDRAM side's order among several waiting
+  requests, the socket table's shared write port and the FIFO shared with
+  other sockets' payloads are not modelled.
+* Reads split into request and return. A read is one step, checked against
+  the SDRAM side's epoch at that moment, because a read returns within the
+  controller's fixed latency. Returns of the old epoch that arrive after the
+  flip are covered by the fetcher testbench.
+* ``ENDED``, the ring window and release offsets, which the message model
+  covers, and the eMMC engine's acknowledgement.
+* An eth reset and an SDRAM reset in one run. ``reset_lane_eth`` has one lane
+  reset, and two lane resets with an eth reset are checked for safety only,
+  because the progress check of that scenario alone runs past the limit.
+* The sizes of the timing margins. The model drops or keeps each margin, and
+  its size comes from the RTL as Lane reset gives it, unchecked in the routed
+  design.
 
 Decisions the models forced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -962,8 +1292,10 @@ state.
        ``test_station_waits_out_the_quiet_time``
    * - A stopped socket reloaded after an eth reset has its expected offset
        below its write offset (first run of the pipeline model)
-     - A finished or stopped socket reloads from its release offset and
-       accepts no DATA
+     - The message and pipeline models and the Python model reload a
+       finished or stopped socket from its release offset. The RTL reloads it
+       from its write offset like every socket. Either way it accepts no
+       DATA.
      - ``test_stopped_socket_reloads_from_its_release_offset``
    * - A reload that took a newer release offset than a snapshot still in the
        crossing let the release move back
@@ -976,21 +1308,35 @@ state.
      - ``test_lane_reset_refused_while_one_runs_then_written_again``
    * - Old payloads can outlive a lane reset in the ring-write FIFO, and a
        1-bit epoch cannot separate two resets
-     - The lane reset marker goes through the ring-write FIFO, and the reset
-       ends only when no snapshot is in flight
-     - ``test_lane_reset_with_data_queued_in_the_ring_write_fifo``
+     - The SDRAM side drains the words queued at the request under the old
+       epoch before it flips, and the fetcher ignores the first snapshot
+       after its reset
+     - ``test_lane_reset_with_data_queued_in_the_ring_write_fifo``, SDRAM
+       unit ``test_sdram_ring``, top-level scenario ``lane_reset_queued``
    * - Stale DATA of the previous stream, delayed on the link, is accepted at
        offset 0 of the new one
      - DATA carries the 8-bit stream tag
      - ``test_old_stream_data_after_a_lane_reset``
-   * - An eth reset during a lane reset loses the marker with the FIFO
-     - The transport applies the request again after the reload and pushes
-       the marker again
-     - ``pipeline_lane_eth`` and ``transport_lane_eth`` scenarios
+   * - An eth reset during a lane reset clears the transport's
+       acknowledgement and in-reset mark with the socket table
+     - The transport applies a request that is still up when it leaves reset
+       again, and a socket whose request has fallen reloads like any other
+     - ``reset_lane_eth`` and ``reset_lane_eth_two`` scenarios
+   * - An SDRAM reset after the flip and before the lane left its reset gave
+       the lane a cleared ring, which it took as valid (lane reset model)
+     - The SDRAM side keeps a ring valid bit, set by the flip and cleared by
+       an SDRAM reset, and the fetcher reports a lost ring when it is clear
+     - fetcher testbench, SDRAM reset inside a lane reset
+   * - Each of the five timing margins under Lane reset, dropped alone, lets
+       the lane reset fail (lane reset model)
+     - The margins are stated as rules with their sizes
+     - ``make -C model reset-margins``
    * - With frames one at a time, a payload's command is always committed
        before the next lookup, so counting only committed commands gives the
        same free space
-     - The reservation is kept, and a variant without it found nothing
+     - The RTL reserves nothing and counts every word written, which gives
+       the same free space for the same reason. The pipeline model keeps its
+       reservation, and a variant without it found nothing.
      - none, an equivalent change
 
 Planted faults
@@ -1048,9 +1394,35 @@ Python reference model where it can express them.
      - ``pipeline_rx``
      - an acknowledged DATA frame without a pending ACK
      - RTL testbench: DATA for the socket whose ACK is being built
+   * - The fetcher adopts the first snapshot after its reset
+     - ``reset_lane``
+     - the lane takes a published offset of an older stream
+     - none
+   * - The ring writer ignores the payload's epoch
+     - ``reset_lane``
+     - a payload of another stream written to the ring
+     - none
+   * - The flip keeps the write offset
+     - ``reset_lane``
+     - a payload of the current stream dropped
+     - none
+   * - The lane reads above the published offset
+     - ``reset_lane``
+     - the lane read a byte that is not its own stream's
+     - none
+   * - The SDRAM side keeps its acknowledgement after the request falls
+     - ``reset_lane``
+     - liveness violated: the lane reset never ends
+     - none
+   * - No ring valid bit
+     - ``reset_lane_sdram``
+     - a ring lost after the lane reset is not reported
+     - fetcher testbench, SDRAM reset inside a lane reset
 
-The last two are cycle races that the Python model, which handles one message
-at a time, cannot show. The RTL testbench must provoke them.
+The table lock and ACK clear faults are cycle races that the Python model,
+which handles one message at a time, cannot show. The RTL testbench must
+provoke them. The Python model has the marker design, so the lane reset
+faults have no Python test.
 
 Reference model
 ~~~~~~~~~~~~~~~
@@ -1059,4 +1431,10 @@ Reference model
 the receive checks, the device-side reference model and the station client.
 The device model (``bubupo.transport.device_model.DeviceTransport``) takes one
 UDP payload at a time and is stepped by its caller, so a testbench can compare
-every ACK and REG_RSP with it. ``tests/transport`` runs in about 3 s.
+every ACK and REG_RSP with it. Its lane reset uses the marker design, so it
+gives the station's view of a lane reset and not the RTL's drain.
+Its ring-write FIFO takes at most four entries, payloads and lane reset
+markers together, and 4,096 payload bytes (``fifo_commands`` and
+``fifo_bytes``), where the RTL's 2,048 words take seven full payloads and
+have no limit on their number.
+``tests/transport`` runs in about 3 s.
