@@ -11,7 +11,7 @@ LPF     := constraints/bubupo.lpf
 
 export TMPDIR ?= /tmp
 
-.PHONY: ci checks test lint synth pack model pnr pnr-seeds full clean
+.PHONY: ci checks test lint synth pack model pnr pnr-seeds full clean FORCE
 
 # Tests and synthesis run side by side, so call this with make -j2 or more
 ci: lint checks
@@ -34,7 +34,16 @@ lint:
 	  if [ $$status -ne 0 ] || grep -q '%Error\|%Warning' $(BUILD)/lint/lint.log; then echo "lint: FAILED"; exit 1; fi
 	@echo "lint: clean"
 
-$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl flow/ecp5_blackbox.sv
+# Stages rerun when their inputs' content changes, not their dates, so a
+# fresh checkout over a kept build folder does not synthesize again
+SYNTH_INPUTS := $(RTL) flow/synth.tcl flow/ecp5_blackbox.sv
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new; yosys -V >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha256
 	@mkdir -p $(BUILD)/synth
 	RTL="$(RTL)" TOP=$(TOP) OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	$(PYTHON) flow/report_synth.py $(BUILD)/synth/yosys.log
@@ -51,10 +60,26 @@ model:
 	$(MAKE) -C model
 
 pnr: $(BUILD)/synth/$(TOP).json
-	flow/pnr.sh $(SPEED) $(SEED)
+	BUILD=$(BUILD) flow/pnr.sh $(SPEED) $(SEED)
 
 pnr-seeds: $(BUILD)/synth/$(TOP).json
-	flow/pnr.sh $(SPEED) 1 & flow/pnr.sh $(SPEED) 2 & flow/pnr.sh $(SPEED) 3 & flow/pnr.sh $(SPEED) 4 & wait
+	for seed in 1 2 3 4; do BUILD=$(BUILD) flow/pnr.sh $(SPEED) $$seed & done; wait
+
+# Every full-size result from the committed files, outside CI: both grades
+# on four seeds side by side, the routed crossing check on the best seed of
+# each grade, the placement picture, the long unit runs and the full
+# top-level set, and the line coverage of the CI set
+full: $(BUILD)/synth/$(TOP).json
+	for speed in 8 7; do for seed in 1 2 3 4; do \
+	  BUILD=$(BUILD) flow/pnr.sh $$speed $$seed & done; done; wait
+	$(PYTHON) flow/best_seed.py $(BUILD)/pnr > $(BUILD)/pnr/best.txt
+	$(PYTHON) scripts/pins/check_crossings.py $$(cat $(BUILD)/pnr/best.txt)
+	$(PYTHON) flow/placement_png.py $$(dirname $$(head -1 $(BUILD)/pnr/best.txt))/placed.svg \
+	  $(BUILD)/pnr/placement.png
+	BUBUPO_FULL=1 $(PYTHON) -m pytest -q tests
+	$(MAKE) -C tb/top coverage
+
+FORCE:
 
 clean:
 	rm -rf $(BUILD)/*

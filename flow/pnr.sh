@@ -9,6 +9,16 @@ build=${BUILD:-build}
 out=$build/pnr/grade$speed-seed$seed
 mkdir -p "$out"
 
+# Skip a run whose inputs have the same content as last time
+stamp=$out/inputs.sha256
+{ sha256sum "$build/synth/$top.json" constraints/bubupo.lpf; echo "grade $speed seed $seed"; nextpnr-ecp5 --version 2>&1; } > "$stamp.new"
+if cmp -s "$stamp.new" "$stamp" && [ -f "$out/report.json" ] && [ -f "$out/exit_status" ]; then
+  rm "$stamp.new"
+  echo "pnr: grade $speed seed $seed has the same inputs as $out, reporting it again"
+  exec python3 flow/report_pnr.py "$out" "$(cat "$out/exit_status")"
+fi
+rm -f "$stamp" "$out/report.json" "$out/exit_status"
+
 echo "pnr: grade $speed seed $seed into $out"
 set +e
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" \
@@ -18,4 +28,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" \
 status=$?
 set -e
 echo "pnr: nextpnr exit status $status"
+echo "$status" > "$out/exit_status"
+mv "$stamp.new" "$stamp"
 python3 flow/report_pnr.py "$out" "$status"

@@ -35,7 +35,7 @@ then at grade 7.
 | `sw/bubupo/` | Reference decoder and encoder (`bvx`), image generator (`gen.py`), register map source, station software, transport client |
 | `tb/` | Unit testbenches and their models |
 | `tests/` | pytest suites, the review cases in `tests/cases/`, the planted-fault table in `tests/mutants/` |
-| `model/` | Murphi models of the transport |
+| `model/` | Murphi models of the transport and the lane reset |
 | `flow/` | Synthesis, packing and place-and-route scripts |
 
 ## Running the tests
@@ -56,13 +56,16 @@ whole design and packs it for the LFE5U-85F. The reference
 model's tests use the PyPI binding `lzfse` of the reference LZFSE library to
 cross-check the decoder and the encoder both ways.
 
-Longer runs are separate targets, run outside CI:
+Longer runs are separate targets, run outside CI. Synthesis and each place
+and route run again only when their inputs' content changes, so a fresh
+checkout over a kept `build/` reuses them.
 
 | Target | What it does |
 |---|---|
-| `make model` | Murphi models of the transport (needs the Debian package `rumur`) |
+| `make model` | Murphi models of the transport and the lane reset (needs the Debian package `rumur`) |
 | `make pnr SPEED=8 SEED=1` | Full-device place and route at one grade and seed |
 | `make pnr-seeds SPEED=8` | Seeds 1 to 4 side by side |
+| `make full` | Every full-size result: grades 8 and 7 on four seeds each, the routed crossing check, the placement picture, the long unit runs and the full top-level set, and the line coverage (hours) |
 | `BUBUPO_FULL=1 make test` | Adds the long unit runs and the units' out-of-context timing |
 
 ## Status
@@ -79,8 +82,11 @@ Met:
   figure marked.
 - Reference model bit-exact with the reference LZFSE library on every stream
   within the caps (821 independent tests).
-- Transport model-checked in Murphi (`make model`: 12 scenarios, 10 planted
-  faults caught).
+- Transport and lane reset model-checked in Murphi (`make model`: 15
+  scenarios, the reset model's in 60 s; `make -C model mutants`: 16 planted
+  faults caught). The lane reset model found that an SDRAM reset inside a
+  lane reset could leave the lane on a cleared ring without reporting it,
+  and the ring valid bit now closes that.
 - Every lane unit matches the reference model in its own testbench with
   stalls and mid-traffic resets.
 - The top-level testbench passes all 16 CI scenarios in CI (`tests/top`):
@@ -95,6 +101,9 @@ Met:
   commit placed and routed at both grades (`runs/02-grade8-placed.md`).
 - Routed clock-domain crossings inside their bounds at both grades
   (`scripts/pins/check_crossings.py`, 13 clock pairs, `runs/02`).
+- Line coverage of `rtl/` by the CI set of the top-level testbench: 3,155
+  of 3,391 points, 93.0%, and 2,087 of 2,218 branch arms, 94.1%
+  (`make -C tb/top coverage` on commit `1ded10a`; the release target is 90%).
 - eMMC bulk writes at 539 card clocks a block, 49.4 MB/s of data.
 - SDRAM efficiency 0.943 on the timing-checked model with eight lanes at
   their eMMC rate and link-rate writes.
@@ -122,12 +131,15 @@ Open: see the known issues.
    controller's activate decision is the limit. `eth_subsystem` reaches
    162.6 MHz at grade 8 and 141.7 MHz at grade 7 against 166 MHz (its clock is
    125 MHz); routing dominates its worst paths.
-3. **The lane reset does not follow the transport document.** The document
-   (model-checked) sends a reset marker through the ring-write FIFO. The RTL
-   instead lets the SDRAM side drain the words queued at the request and
-   relies on the epoch to drop later payloads of the old stream, and the
-   core side does not wait for the snapshots in flight. This variant is not
-   model-checked.
+3. **The lane reset model leaves parts out.** `model/lane_reset.m` covers one
+   socket with eth and SDRAM resets. It does not cover a core reset, several
+   sockets, reads split into request and return, or all three resets
+   together, and with two lane resets and an eth reset it checks safety
+   only, because progress runs past 10 minutes. It relies on five timing
+   margins of the RTL (`make -C model reset-margins` shows each is needed),
+   of which the SDRAM acknowledgement's is about 45 ns. After an SDRAM reset
+   and then an eth reset, a socket not reset since refuses DATA until the
+   host resets its lane, which the host does after RING_LOST anyway.
 4. **Unit sizes above the plan's estimates.** Per lane: fetcher 1,038
    LUT4-equivalents (plan 250), lane data path 2,615 (1,800), LZFSE unit
    1,709 (2,700), eMMC engine 1,106 (900); the 8-byte windows and the
