@@ -116,8 +116,25 @@ module frame_fifo #(
     end
   end
 
+  // Register the write port, so that the route to the block RAM starts at a
+  // flip-flop. A write lands one cycle late, which is still before the
+  // committed pointer that covers it can reach the read side.
+  logic               mem_write;
+  logic [ADDR_BITS-1:0] mem_address;
+  logic [32:0]        mem_data;
+
+  always_ff @(posedge wr_clk or posedge wr_clear) begin
+    if (wr_clear) mem_write <= 1'b0;
+    else          mem_write <= write_enable;
+  end
+
   always_ff @(posedge wr_clk) begin
-    if (write_enable) mem[write_address] <= write_data;
+    mem_address <= write_address;
+    mem_data    <= write_data;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (mem_write) mem[mem_address] <= mem_data;
   end
 
   // The converted pointer lags two more cycles, which only hides free space
@@ -137,6 +154,14 @@ module frame_fifo #(
     end
   end
 
+  // Register the reset of this side next to its loads
+  (* keep *) logic write_reset;
+  logic            rollback;
+
+  always_ff @(posedge wr_clk) write_reset <= wr_rst;
+
+  assign rollback = write_reset || drop;
+
   always_ff @(posedge wr_clk or posedge wr_clear) begin
     if (wr_clear) begin
       wptr           <= '0;
@@ -146,9 +171,7 @@ module frame_fifo #(
       in_frame       <= 1'b0;
       overflow       <= 1'b0;
       lane           <= '0;
-      assembly       <= '0;
       describe       <= 1'b0;
-      descriptor     <= '0;
     end else begin
       // Publish the committed pointer one word a cycle, so that its Gray
       // code never changes by more than one bit
@@ -157,7 +180,7 @@ module frame_fifo #(
         published_gray <= to_gray(published + 1'b1);
       end
 
-      if (wr_rst || drop) begin
+      if (rollback) begin
         // Roll back to the last whole frame
         wptr     <= cptr;
         in_frame <= 1'b0;
@@ -174,29 +197,40 @@ module frame_fifo #(
           // Reserve the descriptor word and start behind the padding
           in_frame <= 1'b1;
           lane     <= 2'd3;
-          assembly <= {push_data, 16'd0};
           if (room) wptr <= wptr + 1'b1;
           else      overflow <= 1'b1;
         end else begin
           lane <= lane + 1'b1;
-          case (lane)
-            2'd0: assembly[7:0]   <= push_data;
-            2'd1: assembly[15:8]  <= push_data;
-            2'd2: assembly[23:16] <= push_data;
-            default: ;
-          endcase
           if (word_write) begin
             if (room) wptr <= wptr + 1'b1;
             else      overflow <= 1'b1;
           end
         end
         if (commit) begin
-          in_frame   <= 1'b0;
-          describe   <= 1'b1;
-          descriptor <= {commit_sum, 5'd0, commit_length};
+          in_frame <= 1'b0;
+          describe <= 1'b1;
         end
       end
     end
+  end
+
+  // Assemble words and the descriptor outside the reset. A byte taken
+  // during a rollback is never written, because the next frame starts the
+  // assembly again.
+  always_ff @(posedge wr_clk) begin
+    if (push) begin
+      if (!in_frame) begin
+        assembly <= {push_data, 16'd0};
+      end else begin
+        case (lane)
+          2'd0: assembly[7:0]   <= push_data;
+          2'd1: assembly[15:8]  <= push_data;
+          2'd2: assembly[23:16] <= push_data;
+          default: ;
+        endcase
+      end
+    end
+    if (push && commit) descriptor <= {commit_sum, 5'd0, commit_length};
   end
 
   // Read side: the block RAM's read register, then a fabric register, so
@@ -211,8 +245,15 @@ module frame_fifo #(
   logic               mem_valid;
   logic [32:0]        mem_q;
 
+  // Register the reset of this side too. The read enable has no reset
+  // term, so a read may issue in the first cycle of a reset, which only
+  // loads mem_q and leaves it unused.
+  (* keep *) logic read_reset;
+
+  always_ff @(posedge rd_clk) read_reset <= rd_rst;
+
   always_ff @(posedge rd_clk) begin
-    if (rd_rst) begin
+    if (read_reset) begin
       cptr_gray_meta <= '0;
       cptr_gray_sync <= '0;
       cptr_half      <= '0;
@@ -226,14 +267,14 @@ module frame_fifo #(
   end
 
   assign move  = mem_valid && (!rd_valid || rd_ready);
-  assign issue = !rd_rst && rptr != cptr_r && (!mem_valid || move);
+  assign issue = rptr != cptr_r && (!mem_valid || move);
 
   always_ff @(posedge rd_clk) begin
     if (issue) mem_q <= mem[rptr[ADDR_BITS-1:0]];
   end
 
   always_ff @(posedge rd_clk) begin
-    if (rd_rst) begin
+    if (read_reset) begin
       rptr      <= '0;
       rptr_gray <= '0;
       mem_valid <= 1'b0;

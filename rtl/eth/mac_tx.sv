@@ -24,11 +24,17 @@ module mac_tx (
   logic [3:0]  count;
   logic [6:0]  length;
 
-  assign tx_ready = (state == S_DATA) && !rst;
+  // The transport is reset with this MAC, so ready needs no reset term
+  assign tx_ready = state == S_DATA;
   assign er       = 1'b0;
 
+  // Register the reset next to its loads
+  (* keep *) logic reset;
+
+  always_ff @(posedge clk) reset <= rst;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       state  <= S_IDLE;
       crc    <= CRC32_INIT;
       count  <= '0;

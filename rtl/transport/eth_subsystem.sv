@@ -338,23 +338,21 @@ module eth_subsystem
   );
 
   // Request buffer: operations in, results back in place, read by the
-  // master while it runs and by the transmitter for the reply
+  // master while it runs and by the transmitter for the reply. Its 64 words
+  // sit in LUT RAM, away from the block RAM's slow output.
   logic        master_running;
-  logic        master_read;
   logic [5:0]  master_read_address;
   logic        master_write;
   logic [5:0]  master_write_address;
   logic [31:0] master_write_data;
-  logic        tx_request_read;
   logic [5:0]  tx_request_address;
   logic [31:0] request_read_data;
 
-  transport_ram #(.ADDR_BITS(6)) u_request_buffer (
+  transport_ram #(.ADDR_BITS(6), .DISTRIBUTED(1'b1)) u_request_buffer (
     .clk           (eth_clk),
     .write         (request_write || master_write),
     .write_address (master_running ? master_write_address : request_write_address),
     .write_data    (master_running ? master_write_data : request_write_data),
-    .read          (master_running ? master_read : tx_request_read),
     .read_address  (master_running ? master_read_address : tx_request_address),
     .read_data     (request_read_data)
   );
@@ -367,7 +365,6 @@ module eth_subsystem
     .count                (master_count),
     .done                 (master_done),
     .running              (master_running),
-    .buffer_read          (master_read),
     .buffer_read_address  (master_read_address),
     .buffer_read_data     (request_read_data),
     .buffer_write         (master_write),
@@ -384,7 +381,6 @@ module eth_subsystem
   );
 
   // Echo buffer
-  logic        echo_read;
   logic [8:0]  echo_read_address;
   logic [31:0] echo_read_data;
 
@@ -393,7 +389,6 @@ module eth_subsystem
     .write         (echo_write),
     .write_address (echo_write_address),
     .write_data    (echo_write_data),
-    .read          (echo_read),
     .read_address  (echo_read_address),
     .read_data     (echo_read_data)
   );
@@ -430,7 +425,6 @@ module eth_subsystem
     .rsp_session,
     .rsp_new_session,
     .rsp_done,
-    .request_read    (tx_request_read),
     .request_address (tx_request_address),
     .request_data    (request_read_data),
     .arp_request,
@@ -444,7 +438,6 @@ module eth_subsystem
     .echo_checksum,
     .echo_length,
     .echo_done,
-    .echo_read,
     .echo_address    (echo_read_address),
     .echo_data       (echo_read_data),
     .tx_valid,
@@ -485,8 +478,15 @@ module eth_subsystem
   logic [15:0] refused_count;
   logic [15:0] sent_count;
 
+  // Register each reset next to its counters
+  (* keep *) logic rx_counter_reset;
+  (* keep *) logic eth_counter_reset;
+
+  always_ff @(posedge rgmii_rx_clk) rx_counter_reset <= rgmii_rx_rst;
+  always_ff @(posedge eth_clk) eth_counter_reset <= eth_rst;
+
   always_ff @(posedge rgmii_rx_clk) begin
-    if (rgmii_rx_rst) begin
+    if (rx_counter_reset) begin
       rx_good_count <= '0;
       rx_bad_count  <= '0;
     end else begin
@@ -496,7 +496,7 @@ module eth_subsystem
   end
 
   always_ff @(posedge eth_clk) begin
-    if (eth_rst) begin
+    if (eth_counter_reset) begin
       dropped_count  <= '0;
       accepted_count <= '0;
       refused_count  <= '0;

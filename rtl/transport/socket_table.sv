@@ -54,7 +54,6 @@ module socket_table
   logic [7:0] open;
   logic [7:0] reset_done;
 
-  assign reloaded  = &valid;
   assign reset_ack = reset_done;
 
   always_comb begin
@@ -75,10 +74,11 @@ module socket_table
   end
 
   // Offer the write port to one socket a cycle in turn. The socket's held
-  // inputs are selected into registers first, the choice and its data are
-  // registered next, and the write follows a cycle later unless the lock is
-  // held then. A socket comes up every eight cycles, so a choice never
-  // depends on a write of its own socket that is still in this pipeline.
+  // inputs and flags are selected into registers first, the choice and its
+  // data are registered next, the lock is checked a cycle later, and the
+  // write lands a cycle after that. A socket comes up every eight cycles,
+  // so a choice never depends on a write of its own socket that is still in
+  // this pipeline.
   typedef enum logic [2:0] {
     WRITE_NONE,
     WRITE_ADVANCE,
@@ -98,31 +98,39 @@ module socket_table
   logic        picked_request;
   logic        picked_epoch;
   logic [7:0]  picked_tag;
+  logic        picked_valid;
+  logic        picked_state_epoch;
+  logic        picked_in_reset;
+  logic        picked_done;
 
   always_ff @(posedge clk) begin
-    picked            <= turn;
-    picked_view       <= view[turn];
-    picked_offset     <= ring_offset[turn];
-    picked_ring_epoch <= ring_epoch[turn];
-    picked_ring_end   <= ring_end[turn];
-    picked_fresh      <= ring_fresh[turn];
-    picked_request    <= reset_request[turn];
-    picked_epoch      <= reset_epoch[turn];
-    picked_tag        <= reset_tag[turn];
+    picked             <= turn;
+    picked_view        <= view[turn];
+    picked_offset      <= ring_offset[turn];
+    picked_ring_epoch  <= ring_epoch[turn];
+    picked_ring_end    <= ring_end[turn];
+    picked_fresh       <= ring_fresh[turn];
+    picked_request     <= reset_request[turn];
+    picked_epoch       <= reset_epoch[turn];
+    picked_tag         <= reset_tag[turn];
+    picked_valid       <= valid[turn];
+    picked_state_epoch <= epoch[turn];
+    picked_in_reset    <= in_reset[turn];
+    picked_done        <= reset_done[turn];
   end
 
   write_t choice;
 
   always_comb begin
     choice = WRITE_NONE;
-    if (picked_request && !reset_done[picked])
+    if (picked_request && !picked_done)
       choice = WRITE_RESET_START;
-    else if (!picked_request && reset_done[picked])
+    else if (!picked_request && picked_done)
       choice = WRITE_RESET_END;
-    else if (!valid[picked] && !picked_request && picked_view.active && picked_fresh &&
+    else if (!picked_valid && !picked_request && picked_view.active && picked_fresh &&
              picked_ring_epoch == picked_view.epoch)
       choice = WRITE_RELOAD;
-    else if (valid[picked] && !in_reset[picked] && picked_view.active && picked_view.epoch == epoch[picked])
+    else if (picked_valid && !picked_in_reset && picked_view.active && picked_view.epoch == picked_state_epoch)
       choice = WRITE_SNAPSHOT;
   end
 
@@ -137,8 +145,13 @@ module socket_table
   logic [7:0]  offer_status;
   logic [31:0] offer_status_offset;
 
+  // Register the reset next to its loads
+  (* keep *) logic reset;
+
+  always_ff @(posedge clk) reset <= rst;
+
   always_ff @(posedge clk) begin
-    if (rst) offer <= WRITE_NONE;
+    if (reset) offer <= WRITE_NONE;
     else     offer <= choice;
     offer_socket        <= picked;
     offer_epoch         <= choice == WRITE_RESET_START ? picked_epoch : picked_view.epoch;
@@ -151,34 +164,74 @@ module socket_table
     offer_status_offset <= choice == WRITE_RESET_START ? '0 : picked_view.status_offset;
   end
 
-  // Write port: R3 under the lock, else the registered offer
+  // Write port: R3 under the lock, else the registered offer. The choice
+  // is registered with its data and written a cycle later, so that the
+  // lock, which comes from the receive pipeline, meets only one gate. R3's
+  // ACK request waits with it, so that both still land together.
   write_t      write;
   logic [2:0]  write_socket;
+  write_t      port;
+  logic [2:0]  port_socket;
+  logic [31:0] port_expected;
+  logic        port_end;
+  logic        port_epoch;
+  logic        port_ended;
+  logic        port_open;
+  logic [7:0]  port_tag;
+  logic [31:0] port_release;
+  logic [7:0]  port_status;
+  logic [31:0] port_status_offset;
+  logic        port_ack_request;
+  logic [2:0]  port_ack_socket;
 
   assign write        = lock ? (advance ? WRITE_ADVANCE : WRITE_NONE) : offer;
   assign write_socket = lock ? advance_socket : offer_socket;
 
   always_ff @(posedge clk) begin
-    if (write == WRITE_ADVANCE || write == WRITE_RESET_START || write == WRITE_RELOAD)
-      expected_ram[write_socket] <= lock ? advance_expected : offer_expected;
-    if (write == WRITE_RESET_START || write == WRITE_RELOAD)
-      tag_ram[write_socket] <= offer_tag;
-    if (write == WRITE_RESET_START || write == WRITE_RELOAD || write == WRITE_SNAPSHOT) begin
-      release_ram[write_socket]       <= offer_release;
-      status_ram[write_socket]        <= offer_status;
-      status_offset_ram[write_socket] <= offer_status_offset;
+    if (reset) begin
+      port             <= WRITE_NONE;
+      port_ack_request <= 1'b0;
+    end else begin
+      port             <= write;
+      port_ack_request <= ack_request;
+    end
+    port_socket        <= write_socket;
+    port_expected      <= lock ? advance_expected : offer_expected;
+    port_end           <= advance_end;
+    port_epoch         <= offer_epoch;
+    port_ended         <= offer_ended;
+    port_open          <= offer_open;
+    port_tag           <= offer_tag;
+    port_release       <= offer_release;
+    port_status        <= offer_status;
+    port_status_offset <= offer_status_offset;
+    port_ack_socket    <= ack_request_socket;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port == WRITE_ADVANCE || port == WRITE_RESET_START || port == WRITE_RELOAD)
+      expected_ram[port_socket] <= port_expected;
+    if (port == WRITE_RESET_START || port == WRITE_RELOAD)
+      tag_ram[port_socket] <= port_tag;
+    if (port == WRITE_RESET_START || port == WRITE_RELOAD || port == WRITE_SNAPSHOT) begin
+      release_ram[port_socket]       <= port_release;
+      status_ram[port_socket]        <= port_status;
+      status_offset_ram[port_socket] <= port_status_offset;
     end
   end
 
-  // ACK interval timer
+  // ACK interval timer, its end flagged a cycle ahead
   logic [13:0] timer;
   logic        tick;
 
-  assign tick = timer == 14'(ACK_INTERVAL - 1);
-
   always_ff @(posedge clk) begin
-    if (rst || tick) timer <= '0;
-    else             timer <= timer + 1'b1;
+    if (reset) begin
+      timer <= '0;
+      tick  <= 1'b0;
+    end else begin
+      timer <= tick ? '0 : timer + 1'b1;
+      tick  <= timer == 14'(ACK_INTERVAL - 2);
+    end
   end
 
   // Flags and ACK requests
@@ -187,16 +240,17 @@ module socket_table
 
   always_comb begin
     ack_set = '0;
-    if (ack_request) ack_set[ack_request_socket] = 1'b1;
+    if (port_ack_request) ack_set[port_ack_socket] = 1'b1;
     if (tick && reloaded) ack_set = ack_set | (open & ~in_reset);
     ack_clear = '0;
     if (ack_taken) ack_clear[ack_socket] = 1'b1;
-    if (!lock && offer == WRITE_RESET_START) ack_clear[offer_socket] = 1'b1;
+    if (port == WRITE_RESET_START) ack_clear[port_socket] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       turn        <= '0;
+      reloaded    <= 1'b0;
       valid       <= '0;
       epoch       <= '0;
       in_reset    <= '0;
@@ -206,30 +260,31 @@ module socket_table
       ack_pending <= '0;
     end else begin
       turn        <= turn + 1'b1;
+      reloaded    <= &valid;
       ack_pending <= (ack_pending & ~ack_clear) | ack_set;
 
-      case (write)
-        WRITE_ADVANCE: if (advance_end) ended[write_socket] <= 1'b1;
+      case (port)
+        WRITE_ADVANCE: if (port_end) ended[port_socket] <= 1'b1;
         WRITE_RESET_START: begin
-          valid[write_socket]      <= 1'b1;
-          epoch[write_socket]      <= offer_epoch;
-          in_reset[write_socket]   <= 1'b1;
-          ended[write_socket]      <= 1'b0;
-          open[write_socket]       <= 1'b1;
-          reset_done[write_socket] <= 1'b1;
+          valid[port_socket]      <= 1'b1;
+          epoch[port_socket]      <= port_epoch;
+          in_reset[port_socket]   <= 1'b1;
+          ended[port_socket]      <= 1'b0;
+          open[port_socket]       <= 1'b1;
+          reset_done[port_socket] <= 1'b1;
         end
         WRITE_RESET_END: begin
-          in_reset[write_socket]   <= 1'b0;
-          reset_done[write_socket] <= 1'b0;
+          in_reset[port_socket]   <= 1'b0;
+          reset_done[port_socket] <= 1'b0;
         end
         WRITE_RELOAD: begin
-          valid[write_socket]    <= 1'b1;
-          epoch[write_socket]    <= offer_epoch;
-          in_reset[write_socket] <= 1'b0;
-          ended[write_socket]    <= offer_ended;
-          open[write_socket]     <= offer_open;
+          valid[port_socket]    <= 1'b1;
+          epoch[port_socket]    <= port_epoch;
+          in_reset[port_socket] <= 1'b0;
+          ended[port_socket]    <= port_ended;
+          open[port_socket]     <= port_open;
         end
-        WRITE_SNAPSHOT: open[write_socket] <= offer_open;
+        WRITE_SNAPSHOT: open[port_socket] <= port_open;
         default: ;
       endcase
     end

@@ -1,29 +1,66 @@
 // Transport buffer RAM
 
 module transport_ram #(
-  parameter int ADDR_BITS = 9
+  parameter int ADDR_BITS   = 9,
+  parameter bit DISTRIBUTED = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 write,
   input  logic [ADDR_BITS-1:0] write_address,
   input  logic [31:0]          write_data,
-  input  logic                 read,
   input  logic [ADDR_BITS-1:0] read_address,
   output logic [31:0]          read_data
 );
 
-  logic [31:0] mem [1 << ADDR_BITS];
-  logic [31:0] mem_q;
+  // Register the write port, so that the route to the RAM starts at a
+  // flip-flop. A write lands a cycle late, and no reader of either buffer
+  // reads a word that soon after it is written.
+  logic                 mem_write;
+  logic [ADDR_BITS-1:0] mem_address;
+  logic [31:0]          mem_data;
 
   always_ff @(posedge clk) begin
-    if (write) mem[write_address] <= write_data;
+    mem_write   <= write;
+    mem_address <= write_address;
+    mem_data    <= write_data;
   end
 
-  // Data comes two cycles after the read: the block RAM's read register,
-  // then a fabric register that follows it
-  always_ff @(posedge clk) begin
-    if (read) mem_q <= mem[read_address];
-    read_data <= mem_q;
+  // The RAM reads in every cycle, and its readers hold the address between
+  // reads. Data comes three cycles after the address.
+  if (DISTRIBUTED) begin : g_distributed
+    (* ram_style = "distributed" *) logic [31:0] mem [1 << ADDR_BITS];
+    logic [ADDR_BITS-1:0] address;
+    logic [31:0]          mem_q;
+
+    always_ff @(posedge clk) begin
+      if (mem_write) mem[mem_address] <= mem_data;
+    end
+
+    // Register the address, the word, then the word that the readers see
+    always_ff @(posedge clk) begin
+      address   <= read_address;
+      mem_q     <= mem[address];
+      read_data <= mem_q;
+    end
+  end else begin : g_block
+    // A word read in the cycle it is written is never used, so Yosys is told
+    // to skip its read-during-write bypass, which would sit behind the RAM's
+    // slow output
+    (* no_rw_check *) logic [31:0] mem [1 << ADDR_BITS];
+    logic [31:0] mem_q;
+    logic [31:0] captured;
+
+    always_ff @(posedge clk) begin
+      if (mem_write) mem[mem_address] <= mem_data;
+    end
+
+    // Read through the RAM's own register, capture the word in registers
+    // with no other load, then pass it to the register that the readers see
+    always_ff @(posedge clk) begin
+      mem_q     <= mem[read_address];
+      captured  <= mem_q;
+      read_data <= captured;
+    end
   end
 
 endmodule

@@ -92,9 +92,14 @@ module transport_rx
   logic        take;
   logic [31:0] word;
 
-  // Inside, a word counts as taken without the reset term, which keeps the
-  // reset's fan-out off the capture enables; the reset restarts every stage
-  assign rd_ready   = !rst && (stage == PARSE || stage == PAYLOAD);
+  // Register the reset next to its loads. It clears the control registers
+  // only and enters no enable, so ready holds no reset term either. The
+  // frame FIFO's read side is reset with this pipeline.
+  (* keep *) logic reset;
+
+  always_ff @(posedge clk) reset <= rst;
+
+  assign rd_ready   = stage == PARSE || stage == PAYLOAD;
   assign take       = rd_valid && (stage == PARSE || stage == PAYLOAD);
 
   // The header word index, also one-hot, and the parse stage as a flag keep
@@ -132,6 +137,7 @@ module transport_rx
   logic [31:0] msg_word;
   logic        session_zero;
   logic [15:0] data_field;
+  logic [31:0] data_end;
   logic        header_end;
 
   logic [15:0] high_half;
@@ -198,7 +204,10 @@ module transport_rx
         msg_word     <= swap32(word);
         session_zero <= word == 32'd0;
       end
-      if (at_word[14]) data_field <= high_half;
+      if (at_word[14]) begin
+        data_field <= high_half;
+        data_end   <= msg_word + 32'(high_half);
+      end
 
       // Sum the IPv4 header a word pair at a time, one cycle behind
       ip_pair       <= {1'b0, high_half} + {1'b0, low_half};
@@ -213,6 +222,7 @@ module transport_rx
   logic        ip_version_ok;
   logic [15:0] total_length;
   logic        length_in_frame;
+  logic [11:0] ip_room;
   logic        fragment_ok;
   logic        ip_sum_ok;
   logic        dst_ip_ok;
@@ -228,7 +238,6 @@ module transport_rx
   logic        data_size_ok;
   logic        data_length_ok;
   logic [10:0] data_length;
-  logic [31:0] data_end;
   logic [8:0]  ring_words;
   logic [15:0] udp_size;
   logic [15:0] request_size;
@@ -258,7 +267,8 @@ module transport_rx
     icmp_end          <= ethertype != ETHERTYPE_ARP && protocol == PROTOCOL_ICMP;
     is_ipv4           <= ethertype == ETHERTYPE_IPV4;
     ip_version_ok     <= word5[7:0] == 8'h45;
-    length_in_frame   <= {1'b0, total_length} + 17'd14 <= {6'd0, frame_length};
+    ip_room           <= {1'b0, frame_length} - 12'd14;
+    length_in_frame   <= !ip_room[11] && total_length[15:11] == 5'd0 && total_length[10:0] <= ip_room[10:0];
     fragment_ok       <= word6[21:16] == 6'd0 && word6[31:24] == 8'd0;
     arp_header_ok     <= word5 == 32'h0008_0100 && word6 == 32'h0100_0406;
     dst_ip_ok         <= dst_ip == device_ip;
@@ -270,7 +280,6 @@ module transport_rx
     count_ok          <= msg_byte1 != 8'd0 && msg_byte1 <= 8'd32 && request_size == {5'd0, msg_byte1, 3'd0};
     data_size_ok      <= data_field <= 16'(DATA_MAX) && data_size == data_field;
     data_length_ok    <= data_field != 16'd0 && (data_field == 16'(DATA_MAX) || msg_byte1[0]);
-    data_end          <= msg_word + 32'(data_field);
     udp_size          <= total_length - 16'd20;
     request_size      <= total_length - 16'd36;
     data_size         <= total_length - 16'd44;
@@ -294,7 +303,7 @@ module transport_rx
   assign frame_end = take && rd_last;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       stage         <= PARSE;
       at_word       <= 16'd1;
       payload_index <= '0;
@@ -327,7 +336,7 @@ module transport_rx
   // the table held as the last header word was taken. The lock must cover
   // that cycle too; it is a register, set from word 10 of the header on.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       table_lock <= 1'b0;
     end else begin
       case (stage)
@@ -348,10 +357,16 @@ module transport_rx
   logic        entry_epoch;
   logic [31:0] window_used;
 
+  // The release offset is taken from the table read a cycle before R2
+  /* verilator lint_off UNUSEDSIGNAL */
   lookup_entry_t entry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign lookup_socket = msg_byte2[2:0];
-  assign window_used   = data_end - entry.release_offset;
+
+  // The payload end is taken with header word 14, so the window is measured
+  // in the cycle before R2, from the same table read that entry registers
+  always_ff @(posedge clk) window_used <= data_end - lookup.release_offset;
 
   always_ff @(posedge clk) entry <= lookup;
 
@@ -395,7 +410,7 @@ module transport_rx
   // R3's table write and ACK request are registered and land together in
   // the next cycle, which the lock still covers
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       advance     <= 1'b0;
       ack_request <= 1'b0;
     end else begin
@@ -412,6 +427,7 @@ module transport_rx
   logic [31:0] current_session;
   logic [31:0] displaced_session;
   logic [15:0] last_sequence;
+  logic [15:0] next_sequence;
   logic        cache_valid;
   logic        busy;
   logic        replay_pending;
@@ -431,7 +447,7 @@ module transport_rx
   always_ff @(posedge clk) begin
     if (stage == LOOKUP) begin
       replay       <= same_session && cache_valid && request_sequence == last_sequence;
-      execute_next <= same_session && request_sequence == last_sequence + 16'd1;
+      execute_next <= same_session && request_sequence == next_sequence;
       execute_new  <= !same_session && msg_word != displaced_session;
     end
   end
@@ -439,8 +455,44 @@ module transport_rx
   assign rsp_request = reply_ready || replay_pending;
   assign rsp_replay  = replay_pending;
 
+  // Claims made in R3
+  logic claim_request;
+  logic claim_arp;
+  logic claim_echo;
+
+  assign claim_request = kind == KIND_REG && !busy && !replay_pending;
+  assign claim_arp     = kind == KIND_ARP && !arp_request;
+  assign claim_echo    = kind == KIND_ICMP && !echo_claimed;
+
+  // Take the station address and the reply fields with a claim, outside
+  // the reset
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (decide && (kind == KIND_DATA || kind == KIND_REG)) begin
+      station_mac  <= peer_mac;
+      station_ip   <= peer_ip;
+      station_port <= peer_port;
+    end
+    if (decide && claim_request && !replay && (execute_next || execute_new)) begin
+      rsp_count       <= msg_byte1[5:0];
+      rsp_sequence    <= request_sequence;
+      rsp_session     <= msg_word;
+      rsp_new_session <= execute_new;
+    end
+    if (decide && claim_arp) begin
+      arp_mac <= peer_mac;
+      arp_ip  <= peer_ip;
+    end
+    if (decide && claim_echo) begin
+      echo_mac      <= peer_mac;
+      echo_ip       <= peer_ip;
+      echo_ident    <= icmp_ident;
+      echo_checksum <= icmp_checksum;
+      echo_length   <= 11'(total_length - 16'd28);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       station_valid     <= 1'b0;
       arp_request       <= 1'b0;
       echo_claimed      <= 1'b0;
@@ -448,6 +500,7 @@ module transport_rx
       current_session   <= '0;
       displaced_session <= '0;
       last_sequence     <= '0;
+      next_sequence     <= 16'd1;
       cache_valid       <= 1'b0;
       busy              <= 1'b0;
       replay_pending    <= 1'b0;
@@ -456,29 +509,21 @@ module transport_rx
     end else begin
       if (decide) begin
         route <= ROUTE_DISCARD;
-        if (kind == KIND_DATA || kind == KIND_REG) begin
-          station_valid <= 1'b1;
-          station_mac   <= peer_mac;
-          station_ip    <= peer_ip;
-          station_port  <= peer_port;
-        end
+        if (kind == KIND_DATA || kind == KIND_REG) station_valid <= 1'b1;
 
         if (accept) route <= ROUTE_RING;
 
         // Busy lasts until the reply has left, because the cached reply
         // and the next request share one buffer
-        if (kind == KIND_REG && !busy && !replay_pending) begin
+        if (claim_request) begin
           if (replay) begin
             replay_pending <= 1'b1;
           end else if (execute_next || execute_new) begin
-            busy            <= 1'b1;
-            cache_valid     <= 1'b1;
-            last_sequence   <= request_sequence;
-            rsp_count       <= msg_byte1[5:0];
-            rsp_sequence    <= request_sequence;
-            rsp_session     <= msg_word;
-            rsp_new_session <= execute_new;
-            route           <= ROUTE_REQUEST;
+            busy          <= 1'b1;
+            cache_valid   <= 1'b1;
+            last_sequence <= request_sequence;
+            next_sequence <= request_sequence + 16'd1;
+            route         <= ROUTE_REQUEST;
             if (execute_new) begin
               displaced_session <= current_session;
               current_session   <= msg_word;
@@ -486,20 +531,11 @@ module transport_rx
           end
         end
 
-        if (kind == KIND_ARP && !arp_request) begin
-          arp_request <= 1'b1;
-          arp_mac     <= peer_mac;
-          arp_ip      <= peer_ip;
-        end
+        if (claim_arp) arp_request <= 1'b1;
 
-        if (kind == KIND_ICMP && !echo_claimed) begin
-          echo_claimed  <= 1'b1;
-          echo_mac      <= peer_mac;
-          echo_ip       <= peer_ip;
-          echo_ident    <= icmp_ident;
-          echo_checksum <= icmp_checksum;
-          echo_length   <= 11'(total_length - 16'd28);
-          route         <= ROUTE_ECHO;
+        if (claim_echo) begin
+          echo_claimed <= 1'b1;
+          route        <= ROUTE_ECHO;
         end
       end
 
@@ -526,18 +562,49 @@ module transport_rx
   logic ring_take_last;
 
   assign payload_take   = take && stage == PAYLOAD;
-  assign ring_take      = payload_take && route == ROUTE_RING && payload_index < 9'(ring_words - 9'd2);
-  assign ring_take_last = payload_index == 9'(ring_words - 9'd3);
+  // Count down each buffer's words from R3 and flag the next index, so
+  // that the write enables start from flip-flops. The counts are set in R3,
+  // so R3 loads them from the values it writes.
+  logic [8:0] ring_left;
+  logic [8:0] request_left;
+  logic [8:0] echo_left;
+  logic       ring_more;
+  logic       ring_final;
+  logic       request_more;
+  logic       echo_more;
 
-  assign request_write   = payload_take && route == ROUTE_REQUEST && payload_index < {2'd0, rsp_count, 1'b0};
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      ring_left    <= 9'(ring_words - 9'd2);
+      request_left <= {2'd0, msg_byte1[5:0], 1'b0};
+      echo_left    <= 9'((11'(total_length - 16'd28) + 11'd3) >> 2);
+      ring_more    <= 9'(ring_words - 9'd2) != 9'd0;
+      ring_final   <= 9'(ring_words - 9'd2) == 9'd1;
+      request_more <= msg_byte1[5:0] != 6'd0;
+      echo_more    <= 11'(total_length - 16'd28) != 11'd0;
+    end else if (payload_take) begin
+      if (ring_left != 9'd0) ring_left <= ring_left - 9'd1;
+      if (request_left != 9'd0) request_left <= request_left - 9'd1;
+      if (echo_left != 9'd0) echo_left <= echo_left - 9'd1;
+      ring_more    <= ring_left > 9'd1;
+      ring_final   <= ring_left == 9'd2;
+      request_more <= request_left > 9'd1;
+      echo_more    <= echo_left > 9'd1;
+    end
+  end
+
+  assign ring_take      = payload_take && route == ROUTE_RING && ring_more;
+  assign ring_take_last = ring_final;
+
+  assign request_write   = payload_take && route == ROUTE_REQUEST && request_more;
   assign request_address = payload_index[5:0];
   assign request_data    = word;
-  assign echo_write      = payload_take && route == ROUTE_ECHO && payload_index < 9'((echo_length + 11'd3) >> 2);
+  assign echo_write      = payload_take && route == ROUTE_ECHO && echo_more;
   assign echo_address    = payload_index;
   assign echo_data       = word;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       master_start <= 1'b0;
     end else begin
       master_start <= payload_take && rd_last && route == ROUTE_REQUEST;
@@ -561,7 +628,7 @@ module transport_rx
   assign final_bad = delay_last && (broken || lost);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       ring_valid  <= 1'b0;
       ring_last   <= 1'b0;
       ring_abort  <= 1'b0;
@@ -570,8 +637,6 @@ module transport_rx
       broken      <= 1'b0;
     end else begin
       delay_valid <= ring_take;
-      delay_data  <= word;
-      delay_last  <= ring_take_last;
 
       // A beat refused after the space check (the FIFO reset under it)
       // spoils the payload, which is then rolled back instead of committed
@@ -580,26 +645,37 @@ module transport_rx
 
       if (accept) begin
         ring_valid  <= 1'b1;
-        ring_data   <= {msg_byte2[2:0], entry_epoch, msg_byte1[0], 16'd0, data_length};
         ring_last   <= 1'b0;
         offset_next <= 1'b1;
-        offset_beat <= msg_word;
         broken      <= 1'b0;
       end else if (offset_next) begin
-        ring_data   <= offset_beat;
         offset_next <= 1'b0;
       end else begin
         ring_valid <= delay_valid && !final_bad;
-        ring_data  <= delay_data;
         ring_last  <= delay_last;
         if (delay_valid && final_bad) ring_abort <= 1'b1;
       end
     end
   end
 
+  // Ring-write beats, outside the reset
+  always_ff @(posedge clk) begin
+    delay_data <= word;
+    delay_last <= ring_take_last;
+
+    if (accept) begin
+      ring_data   <= {msg_byte2[2:0], entry_epoch, msg_byte1[0], 16'd0, data_length};
+      offset_beat <= msg_word;
+    end else if (offset_next) begin
+      ring_data <= offset_beat;
+    end else begin
+      ring_data <= delay_data;
+    end
+  end
+
   // Event counts
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       frame_dropped <= 1'b0;
       data_accepted <= 1'b0;
       data_refused  <= 1'b0;

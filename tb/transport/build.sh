@@ -3,7 +3,7 @@
 # usage: build.sh [output folder] [folder holding rtl/, for planted-bug copies]
 set -e
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-out=${1:-$repo/build/rtl_transport/sim}
+out=${1:-$repo/build/transport/sim}
 rtl=${2:-$repo}/rtl
 mkdir -p "$out"
 sources="$repo/tb/transport/IDDRX1F.sv $repo/tb/transport/ODDRX1F.sv

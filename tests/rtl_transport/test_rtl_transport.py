@@ -11,7 +11,7 @@ import pytest
 
 REPO = Path(__file__).resolve().parents[2]
 TB = REPO / "tb" / "transport"
-BUILD = REPO / "build" / "rtl_transport"
+BUILD = REPO / "build" / "transport"
 
 # Each planted bug breaks one rule of the transport document, and the
 # testbench must fail on it: (name, file, original text, planted text, test)

@@ -6,7 +6,7 @@ set -e
 unit=$1
 seed=${2:-1}
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$repo/build/rtl_transport/timing
+out=$repo/build/transport/timing
 mkdir -p "$out"
 
 sources="$repo/rtl/common/sync_bit.sv $repo/rtl/common/reset_sync.sv $repo/rtl/common/cdc_snapshot.sv
