@@ -1,16 +1,21 @@
-"""Print the first critical path of a nextpnr log, one line per cell"""
+"""Print the critical path of one clock in a nextpnr log, one line per cell"""
 
 import re
 import sys
 
-path = open(sys.argv[1]).read()
-start = path.find("Critical path report for clock")
-lines = path[start:].splitlines()[1:]
+text = open(sys.argv[1]).read()
+clock = sys.argv[2] if len(sys.argv) > 2 else ""
+heading = re.compile(r"Critical path report for clock '[^']*" + re.escape(clock) + r"[^']*'")
+found = heading.search(text)
+if not found:
+    sys.exit(f"no critical path for clock {clock or 'any'} in {sys.argv[1]}")
+lines = text[found.end():].splitlines()[1:]
 step = re.compile(r"Info:\s+(clk-to-q|logic|routing|setup)\s+([\d.]+)\s+([\d.]+)\s+(Source|Net)\s+(\S+)")
 for line in lines:
-    if "Max frequency" in line or line.startswith("Info: Critical path report"):
+    if "Max frequency" in line or "Critical path report" in line:
         break
     match = step.search(line)
-    if match and match.group(4) == "Source" and "$CCU2_FCI" not in line:
-        kind, delay, total, _, name = match.groups()
-        print(f"{kind:8} {total:>6}  {name[:110]}")
+    if match and "$CCU2_FCI" not in line:
+        kind, delay, total, what, name = match.groups()
+        if what == "Source" or float(delay) >= 1.0:
+            print(f"{kind:8} {delay:>5} {total:>6}  {name[:120]}")

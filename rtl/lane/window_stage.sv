@@ -1,0 +1,55 @@
+// Byte window with a registered take
+
+module window_stage (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic [63:0] up_data,
+  input  logic [3:0]  up_avail,
+  output logic [3:0]  up_take,
+  input  logic        flush,
+
+  output logic [63:0] data,
+  output logic [3:0]  avail,
+  input  logic [3:0]  take,
+  output logic [3:0]  pending
+);
+
+  // Hand the consumer's take to the producer one cycle late, so that the
+  // producer's window update starts from a flip-flop. The bytes taken stay
+  // hidden here until then. This relies on the producer never lowering
+  // avail except by a take, a flush or its reset. A flush (seek or next
+  // range) moves the producer to a new position, so the take in hand is
+  // dropped. The count is also kept one-hot, so that the shift below is an
+  // AND-OR of two LUT levels. A take of eight empties the window, so its
+  // one-hot form is all zero.
+  logic [7:0] pending_hot;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      pending     <= '0;
+      pending_hot <= 8'd1;
+    end else begin
+      pending <= take;
+      for (int k = 0; k < 8; k++) pending_hot[k] <= take == 4'(k);
+    end
+  end
+
+  assign up_take = flush ? 4'd0 : pending;
+
+  // shift out the bytes in hand
+  logic [7:0][7:0] bytes_in, bytes_out;
+
+  assign bytes_in = up_data;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      bytes_out[i] = '0;
+      for (int k = 0; i + k < 8; k++) bytes_out[i] = bytes_out[i] | ({8{pending_hot[k]}} & bytes_in[i + k]);
+    end
+  end
+
+  assign data  = bytes_out;
+  assign avail = (up_avail > pending) ? up_avail - pending : 4'd0;
+
+endmodule
