@@ -18,7 +18,7 @@ module lane_reset_ctrl (
   input  logic       emmc_ack
 );
 
-  typedef enum logic [1:0] {S_IDLE, S_REQUEST, S_RELEASE} state_t;
+  typedef enum logic [1:0] {S_IDLE, S_REQUEST, S_RELEASE, S_SETTLE} state_t;
 
   state_t state;
   logic   sdram_ack_sync;
@@ -51,12 +51,16 @@ module lane_reset_ctrl (
         // The eMMC side's acknowledgement follows lane_rst itself, which
         // stays high until this state ends, so only the other two are
         // waited for here
-        default: if (!sdram_ack_sync && !eth_ack_sync) state <= S_IDLE;
+        S_RELEASE: if (!sdram_ack_sync && !eth_ack_sync) state <= S_SETTLE;
+
+        // Stay busy until the eMMC acknowledgement has fallen too, so that a
+        // new lane reset cannot take the old one's acknowledgement
+        default: if (!emmc_ack) state <= S_IDLE;
       endcase
     end
   end
 
   assign busy     = state != S_IDLE;
-  assign lane_rst = busy;
+  assign lane_rst = state == S_REQUEST || state == S_RELEASE;
 
 endmodule
