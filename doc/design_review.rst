@@ -281,3 +281,14 @@ or fail to boot, and *minor* where a margin or a figure was wrong.
      - serious
      - The command path starts its idle count one card clock late.
      - Top-level scenarios ``smoke`` and ``lane_reset_queued``
+   * - B9
+     - An SDRAM reset after the core had taken the SDRAM side's lane reset
+       acknowledgement left the lane on a cleared ring with an epoch that
+       could match, so it ran on without reporting the loss.
+     - serious
+     - The SDRAM side publishes a ring valid bit per socket, set by the
+       socket's lane reset and cleared by an SDRAM reset. The writer drops
+       payloads for an invalid ring, and the fetcher reports the ring lost.
+     - ``make model`` (``reset_lane_sdram``) and the planted fault
+       ``mutant_no_ring_valid``; fetcher unit ``test_fetcher[lost]``; SDRAM
+       unit ``test_sdram_ring[resets]``
