@@ -62,8 +62,11 @@ The window moves by ``take`` bytes at the next edge.
 Inside the lane, a window stage between the fetcher and its consumers passes
 each take on one cycle late and hides the bytes in hand, because the
 fetcher's window update is too deep for the consumer's take to reach it in
-the same cycle. The fetcher must therefore never lower ``avail`` except by a
-take, a seek, ``bwd_next`` or its reset.
+the same cycle. The fetcher therefore lowers ``avail`` only by a take, a seek,
+``bwd_next`` or its reset, or to zero when its ring is lost, and it ignores
+a take that arrives in the cycle of a seek or ``bwd_next``. The fetcher
+presents its windows from registers, loaded with the next window already
+rotated by the position and the take in hand.
 
 Input fetcher
 ~~~~~~~~~~~~~

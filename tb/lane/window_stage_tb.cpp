@@ -13,7 +13,7 @@
 
 // The producer behaves as the fetcher does: its window grows as words land
 // and shrinks only by a take, and a flush moves it to a new position with
-// the window empty.
+// the window empty and ignores the take of that cycle.
 struct Producer {
     const std::vector<uint8_t> *stream = nullptr;
     uint64_t position = 0;
@@ -59,8 +59,10 @@ struct Bench {
     }
 
     // Stream one case through the stage and compare every byte taken, and
-    // the consumer position, with the stream
-    std::string run(size_t length, double stall, double flush_rate) {
+    // the consumer position, with the stream. A producer that stops shows
+    // avail 0 from then on with bytes still in hand, as the fetcher does when
+    // its ring is lost, and the consumer must then see no bytes.
+    std::string run(size_t length, double stall, double flush_rate, uint64_t stop_at) {
         std::vector<uint8_t> stream(length);
         for (auto &b : stream) b = rng() & 0xFF;
         Producer producer;
@@ -78,13 +80,17 @@ struct Bench {
         uint64_t limit = length * 20 + 1000;
         for (uint64_t cycle = 0; consumer < length; cycle++) {
             if (cycle > limit) return "no progress at byte " + std::to_string(consumer);
+            bool stopped = cycle >= stop_at;
+            if (stopped && cycle > stop_at + 4) return "";
             top->up_data = producer.data(rng);
-            top->up_avail = producer.held;
+            top->up_avail = stopped ? 0 : producer.held;
             top->flush = 0;
             top->take = 0;
             top->eval();
 
             uint32_t avail = top->avail;
+            if (stopped && avail != 0)
+                return "avail " + std::to_string(avail) + " after the producer stopped";
             if (consumer != producer.position + top->pending)
                 return "consumer position " + std::to_string(consumer) + " is not the producer's " +
                        std::to_string(producer.position) + " plus " + std::to_string(top->pending);
@@ -110,11 +116,10 @@ struct Bench {
             top->flush = flush;
             top->eval();
 
+            // a take in the cycle of a flush is ignored, as the fetcher does
             uint32_t up_take = top->up_take;
-            if (up_take > producer.held)
+            if (!flush && up_take > producer.held)
                 return "up_take " + std::to_string(up_take) + " above up_avail " + std::to_string(producer.held);
-            if (flush && up_take)
-                return "up_take together with a flush";
             tick();
 
             if (flush) {
@@ -126,7 +131,7 @@ struct Bench {
                 producer.held -= up_take;
                 consumer += take;
             }
-            producer.land(rng, stall);
+            if (!stopped) producer.land(rng, stall);
         }
         return "";
     }
@@ -141,7 +146,8 @@ int main(int argc, char **argv) {
         size_t length = bench.pick(1, 4000);
         double stall = (i % 3 == 0) ? 0.0 : (i % 3 == 1 ? 0.3 : 0.7);
         double flush_rate = (i % 4 == 3) ? 0.01 : 0.0;
-        std::string error = bench.run(length, stall, flush_rate);
+        uint64_t stop_at = (i % 5 == 4) ? bench.pick(0, (uint32_t)length) : UINT64_MAX;
+        std::string error = bench.run(length, stall, flush_rate, stop_at);
         if (error.empty()) {
             passed++;
         } else {

@@ -143,9 +143,11 @@ def test_window_stage(seed):
 
 # Faults planted in a copy of the window stage, each of which the testbench must catch
 WINDOW_FAULTS = [
-    ("shift_by_low_bits", "pending_hot[k] <= take == 4'(k);", "pending_hot[k] <= take[1:0] == 2'(k);"),
-    ("take_kept_over_flush", "if (rst || flush) begin", "if (rst) begin"),
-    ("take_passed_at_once", "assign up_take = flush ? 4'd0 : pending;", "assign up_take = flush ? 4'd0 : take;"),
+    ("shift_by_low_bits", "pending_hot[k] = pending == 4'(k);", "pending_hot[k] = pending[1:0] == 2'(k);"),
+    ("take_kept_over_flush", "if (rst || flush) pending <= '0;", "if (rst) pending <= '0;"),
+    ("take_passed_at_once", "assign up_take = pending;", "assign up_take = take;"),
+    ("stopped_producer_ignored", "assign avail = (up_avail == 4'd0) ? 4'd0 : up_avail - pending;",
+     "assign avail = up_avail - pending;"),
 ]
 
 

@@ -38,6 +38,7 @@ module lane_ooc
   input  logic [31:0] ring_offset,
   input  logic        ring_epoch,
   input  logic        ring_end,
+  input  logic        ring_valid,
 
   input  logic        emmc_clk,
   input  logic        emmc_rst,
@@ -83,7 +84,7 @@ module lane_ooc
   end
 
   // arbiter side ports
-  logic        sdram_rst_q, rd_ready_q, ret_valid_q, ret_epoch_q, ret_lost_q, ring_epoch_q, ring_end_q;
+  logic        sdram_rst_q, rd_ready_q, ret_valid_q, ret_epoch_q, ret_lost_q, ring_epoch_q, ring_end_q, ring_valid_q;
   logic [2:0]  ret_port_q;
   logic [4:0]  ret_tag_q;
   logic [3:0]  ret_beat_q;
@@ -105,6 +106,7 @@ module lane_ooc
     ring_offset_q <= ring_offset;
     ring_epoch_q  <= ring_epoch;
     ring_end_q    <= ring_end;
+    ring_valid_q  <= ring_valid;
     rd_valid      <= rd_valid_d;
     rd_line       <= rd_line_d;
     rd_epoch      <= rd_epoch_d;
@@ -144,7 +146,7 @@ module lane_ooc
     .rd_valid(rd_valid_d), .rd_ready(rd_ready_q), .rd_line(rd_line_d), .rd_epoch(rd_epoch_d), .rd_tag(rd_tag_d),
     .ret_valid(ret_valid_q), .ret_port(ret_port_q), .ret_tag(ret_tag_q), .ret_epoch(ret_epoch_q),
     .ret_beat(ret_beat_q), .ret_data(ret_data_q), .ret_lost(ret_lost_q),
-    .ring_offset(ring_offset_q), .ring_epoch(ring_epoch_q), .ring_end(ring_end_q),
+    .ring_offset(ring_offset_q), .ring_epoch(ring_epoch_q), .ring_end(ring_end_q), .ring_valid(ring_valid_q),
     .emmc_clk, .emmc_rst(emmc_rst_q),
     .clock_pattern(clock_pattern_d), .clock_oe(clock_oe_d), .cmd_out(cmd_out_d), .cmd_oe_n(cmd_oe_n_d),
     .cmd_in(cmd_in_q), .dat_out(dat_out_d), .dat_oe_n(dat_oe_n_d), .dat_in(dat_in_q),
