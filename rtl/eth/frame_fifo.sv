@@ -158,7 +158,7 @@ module frame_fifo #(
   (* keep *) logic write_reset;
   logic            rollback;
 
-  always_ff @(posedge wr_clk) write_reset <= wr_rst;
+  (* keep *) always_ff @(posedge wr_clk) write_reset <= wr_rst;
 
   assign rollback = write_reset || drop;
 
@@ -250,7 +250,7 @@ module frame_fifo #(
   // loads mem_q and leaves it unused.
   (* keep *) logic read_reset;
 
-  always_ff @(posedge rd_clk) read_reset <= rd_rst;
+  (* keep *) always_ff @(posedge rd_clk) read_reset <= rd_rst;
 
   always_ff @(posedge rd_clk) begin
     if (read_reset) begin

@@ -64,7 +64,7 @@ module mac_rx #(
   // registers below, so it never enters an enable or data term.
   (* keep *) logic reset;
 
-  always_ff @(posedge clk) reset <= rst;
+  (* keep *) always_ff @(posedge clk) reset <= rst;
 
   // Name the decisions that the control and data registers share
   logic in_data;

@@ -31,7 +31,7 @@ module mac_tx (
   // Register the reset next to its loads
   (* keep *) logic reset;
 
-  always_ff @(posedge clk) reset <= rst;
+  (* keep *) always_ff @(posedge clk) reset <= rst;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -482,8 +482,8 @@ module eth_subsystem
   (* keep *) logic rx_counter_reset;
   (* keep *) logic eth_counter_reset;
 
-  always_ff @(posedge rgmii_rx_clk) rx_counter_reset <= rgmii_rx_rst;
-  always_ff @(posedge eth_clk) eth_counter_reset <= eth_rst;
+  (* keep *) always_ff @(posedge rgmii_rx_clk) rx_counter_reset <= rgmii_rx_rst;
+  (* keep *) always_ff @(posedge eth_clk) eth_counter_reset <= eth_rst;
 
   always_ff @(posedge rgmii_rx_clk) begin
     if (rx_counter_reset) begin

@@ -91,7 +91,7 @@ module reg_master
   // Register the reset next to its loads, for the control registers only
   (* keep *) logic reset;
 
-  always_ff @(posedge clk) reset <= rst;
+  (* keep *) always_ff @(posedge clk) reset <= rst;
 
   // Name the decisions shared by the control and data registers
   logic link_clear;

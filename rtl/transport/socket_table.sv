@@ -148,7 +148,7 @@ module socket_table
   // Register the reset next to its loads
   (* keep *) logic reset;
 
-  always_ff @(posedge clk) reset <= rst;
+  (* keep *) always_ff @(posedge clk) reset <= rst;
 
   always_ff @(posedge clk) begin
     if (reset) offer <= WRITE_NONE;

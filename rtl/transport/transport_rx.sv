@@ -97,7 +97,7 @@ module transport_rx
   // frame FIFO's read side is reset with this pipeline.
   (* keep *) logic reset;
 
-  always_ff @(posedge clk) reset <= rst;
+  (* keep *) always_ff @(posedge clk) reset <= rst;
 
   assign rd_ready   = stage == PARSE || stage == PAYLOAD;
   assign take       = rd_valid && (stage == PARSE || stage == PAYLOAD);

@@ -244,7 +244,7 @@ module transport_tx
   // Register the reset next to its loads, for the control registers only
   (* keep *) logic reset;
 
-  always_ff @(posedge clk) reset <= rst;
+  (* keep *) always_ff @(posedge clk) reset <= rst;
 
   // Control
   always_ff @(posedge clk) begin
