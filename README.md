@@ -100,7 +100,8 @@ Met:
   EBRs (the pack step of `make ci` on commit `bd2998e`), and an earlier
   commit placed and routed at both grades (`runs/02-grade8-placed.md`).
 - Routed clock-domain crossings inside their bounds at both grades
-  (`scripts/pins/check_crossings.py`, 13 clock pairs, `runs/02`).
+  (`scripts/pins/check_crossings.py`, 13 clock pairs, `runs/02` to
+  `runs/04`).
 - Line coverage of `rtl/` by the CI set of the top-level testbench: 3,155
   of 3,391 points, 93.0%, and 2,087 of 2,218 branch arms, 94.1%
   (`make -C tb/top coverage` on commit `1ded10a`; the release target is 90%).
@@ -117,20 +118,28 @@ Open: see the known issues.
 
 ## Known issues
 
-1. **Timing is not met on the full device.** Routed at grade 8 seed 1,
-   core_clk reaches 51.48 MHz (75 MHz needed), rgmii_rx_clk 115.18 (125),
-   sdram_clk 117.86 (120) and eth_clk 92.63 (125); emmc_clk passes at 97.11.
-   Grade 7 seed 1 reached 45.95, 93.81, 101.95 and 109.21 MHz
-   (`runs/02-grade8-placed.md`). The worst core_clk and rgmii_rx_clk paths
-   were their reset nets, which fanned out from one register across the die.
-   The reset copies per lane and unit are in, the lanes' own reset trees
-   and the unit fixes are not yet, and no floorplan keeps a lane near its
-   socket bank. No hold figure and no second seed is recorded.
-2. **Out-of-context timing misses.** `sdram_ring` reaches 138.4 MHz at
-   grade 7 against its 160 MHz target (its clock is 120 MHz); the
-   controller's activate decision is the limit. `eth_subsystem` reaches
-   162.6 MHz at grade 8 and 141.7 MHz at grade 7 against 166 MHz (its clock is
-   125 MHz); routing dominates its worst paths.
+1. **Timing is not met on the full device.** Routed at grade 8 seed 1 on
+   commit `85719c7`, every clock meets its target except core_clk, which
+   reaches 58.41 MHz against 75 MHz (rgmii_rx_clk 158.91, sdram_clk 145.58,
+   eth_clk 142.09, emmc_clk 97.39). At grade 7 core_clk reaches 51.94 MHz,
+   rgmii_rx_clk 100.04 and eth_clk 103.78 against 125 MHz, and sdram_clk
+   (128.97) and emmc_clk (82.90) pass (`runs/04-ethernet-sdram-rework.md`).
+   core_clk is limited by the lane's data path, whose fetcher window and
+   decoder take were reworked after that run, and the receive domain by
+   its reset registers, which Yosys had merged into one. No floorplan keeps
+   a lane near its socket bank, no hold figure is recorded and only seed 1
+   has been routed.
+2. **Out-of-context timing misses.** Each unit must reach a third above its
+   clock alone. The whole lane (`tb/lane/timing/time_lane.sh`) reaches
+   99.56 MHz at grade 8 and 88.47 MHz at grade 7 on seed 1 (93.35 and 85.65
+   on seed 2) against 100 MHz, limited by the forward decoder's FIFO count
+   through the literal FIFO to the copier and by the eMMC write FIFO into
+   the output writer. `eth_subsystem` meets every target at grade 8 (eth_clk 191.4 MHz)
+   but reaches 158.9 to 160.7 MHz at grade 7 against 166 MHz, and
+   `sdram_ring` reaches 191.5 and 162.8 MHz (seed 1) against 160 MHz, with
+   seed 3 at 158.5 MHz at grade 7. Both are limited by inferred block RAMs,
+   which Yosys maps without their output register (4.26 ns clock to output
+   at grade 8, 5.05 ns at grade 7).
 3. **The lane reset model leaves parts out.** `model/lane_reset.m` covers one
    socket with eth and SDRAM resets. It does not cover a core reset, several
    sockets, reads split into request and return, or all three resets
@@ -140,11 +149,14 @@ Open: see the known issues.
    of which the SDRAM acknowledgement's is about 45 ns. After an SDRAM reset
    and then an eth reset, a socket not reset since refuses DATA until the
    host resets its lane, which the host does after RING_LOST anyway.
-4. **Unit sizes above the plan's estimates.** Per lane: fetcher 1,038
-   LUT4-equivalents (plan 250), lane data path 2,615 (1,800), LZFSE unit
-   1,709 (2,700), eMMC engine 1,106 (900); the 8-byte windows and the
-   register read multiplexers are the largest remaining parts. The
-   shared Ethernet subsystem is about 5,400 (3,500).
+4. **Unit sizes above the plan's estimates.** Per lane: fetcher 1,006 LUT4
+   (plan 250), lane data path about 2,715 LUT4-equivalents (1,800), LZFSE
+   unit 1,709 (2,700), eMMC engine 1,106 (900); the 8-byte windows and the
+   register read multiplexers are the largest parts. The lane's reset
+   copies, window stages and registered windows added about 640 LUT4 a lane
+   (whole lane out of context 5,914 LUT4 and 601 CCU2C, from 5,165 and 596),
+   and the data path's area guard in `tests/rtl_lane` moved from 2,680 to
+   2,785 with them. The shared Ethernet subsystem is about 5,400 (3,500).
 5. **Not yet run:** the smoke test on the synthesized netlist, the
    four-state Icarus run, the full-length rate runs (`--set full`) and the
    bitstream.
@@ -161,15 +173,21 @@ Open: see the known issues.
 8. **A reordered older ACK can reopen a finished stream** in the host
    client. A probe showed the next ACK puts it right within 2 ms. No test
    covers it.
-9. **eMMC engine hazards that the host sequence avoids.** An EXT_CSD read
-   (CMD8) lands in words 0 to 127 of the write FIFO's RAM and is refused
-   only while a few-cycles-old empty flag says the FIFO holds data, so a
-   lane write racing the read could be overwritten. BUSY_TIMEOUT = 0 is not
-   refused and ends every busy and read wait at once.
-10. **Skipped in CI, with their reason:** long unit runs, out-of-context
+9. **Three models lag the RTL.** The transport model (`model/transport.m`),
+   the receive pipeline model (`model/rx_pipeline.m`) and the Python device
+   model still apply a lane reset through a marker and count FIFO room in
+   command slots, which the RTL does not do, so what they show about those
+   points holds for that design only (see the transport document, section
+   Protocol models).
+10. **eMMC engine hazards that the host sequence avoids.** An EXT_CSD read
+    (CMD8) lands in words 0 to 127 of the write FIFO's RAM and is refused
+    only while a few-cycles-old empty flag says the FIFO holds data, so a
+    lane write racing the read could be overwritten. BUSY_TIMEOUT = 0 is not
+    refused and ends every busy and read wait at once.
+11. **Skipped in CI, with their reason:** long unit runs, out-of-context
     timing and place and route of single units need `BUBUPO_FULL=1`, because
     they take longer than CI allows (10 tests).
-11. **Triplet rate.** The LZFSE decoder takes three cycles a triplet, which
+12. **Triplet rate.** The LZFSE decoder takes three cycles a triplet, which
     meets the card rate only because the packager's shortest match is
     4 bytes (see the specification, section Decompressor rate).
-12. The per-socket CRC-32 of everything written is not built yet.
+13. The per-socket CRC-32 of everything written is not built yet.
