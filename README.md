@@ -96,9 +96,9 @@ Met:
   each domain's reset alone with an access right after it ends, with the
   receive clock drifting between -100 and +100 ppm. The SDRAM, card, PHY and
   flash models report no timing or protocol violation.
-- The whole design packs into 67,035 of 83,640 LUTs (80.1%) and 153 of 208
-  EBRs (the pack step of `make ci` on commit `bd2998e`), and an earlier
-  commit placed and routed at both grades (`runs/02-grade8-placed.md`).
+- The whole design packs into 73,221 of 83,640 LUTs (87.5%) and 152 of 208
+  EBRs (`runs/05`, commit `5c07882`, the RTL of this commit). Commit
+  `85719c7`, at 80.3%, placed and routed at both grades (`runs/04`).
 - Routed clock-domain crossings inside their bounds at both grades
   (`scripts/pins/check_crossings.py`, 13 clock pairs, `runs/02` to
   `runs/04`).
@@ -129,6 +129,12 @@ Open: see the known issues.
    its reset registers, which Yosys had merged into one. No floorplan keeps
    a lane near its socket bank, no hold figure is recorded and only seed 1
    has been routed.
+   The lane rework that followed brought the design to 87.5% of the LUTs,
+   and at that fill neither placer finished: the static placer stayed in
+   its strict legalisation at both grades and the HeAP placer found no
+   legal place for a flip-flop (`runs/05-lane-rework-does-not-place.md`).
+   The RTL of this commit has therefore not been placed. The window stages,
+   about 640 LUT4 a lane, are the area to give back first.
 2. **Out-of-context timing misses.** Each unit must reach a third above its
    clock alone. The whole lane (`tb/lane/timing/time_lane.sh`) reaches
    99.56 MHz at grade 8 and 88.47 MHz at grade 7 on seed 1 (93.35 and 85.65
