@@ -59,15 +59,6 @@ position, with byte 0 in bits 7:0. ``avail`` counts the valid bytes and the
 consumer returns ``take``, which must not exceed ``avail``, in the same cycle.
 The window moves by ``take`` bytes at the next edge.
 
-Inside the lane, a window stage between the fetcher and its consumers passes
-each take on one cycle late and hides the bytes in hand, because the
-fetcher's window update is too deep for the consumer's take to reach it in
-the same cycle. The fetcher therefore lowers ``avail`` only by a take, a seek,
-``bwd_next`` or its reset, or to zero when its ring is lost, and it ignores
-a take that arrives in the cycle of a seek or ``bwd_next``. The fetcher
-presents its windows from registers, loaded with the next window already
-rotated by the position and the take in hand.
-
 Input fetcher
 ~~~~~~~~~~~~~
 
@@ -316,12 +307,6 @@ read returns and offset snapshots carry the epoch, and every side drops those
 of the old one. The reset ends only when the SDRAM and eth sides have
 acknowledged it. Reads lost to an SDRAM reset count as returned.
 
-Each unit of a lane takes its reset from a registered copy of its own, so it
-enters and leaves reset two ``core_clk`` cycles after the lane's reset inputs.
-Its ``valid`` and ``ready`` outputs are low from the second cycle of reset,
-and ``freq_ready``, ``lzfse_ready`` and ``forward_ready`` stay low for one
-cycle after the reset ends.
-
 Sizes and margins
 -----------------
 
@@ -370,7 +355,7 @@ before its first triplet releases any output.
    * - Step
      - Cycles
    * - Parse the tiny block's v2 header, measured
-     - 491
+     - 490
    * - Rebuild the tiny block's tables, measured worst case, counted after
        the parse although the two overlap
      - 735
@@ -382,7 +367,7 @@ before its first triplet releases any output.
    * - Pipeline and first triplet
      - 100
    * - Total
-     - 6,157 (82.1 µs)
+     - 6,156 (82.1 µs)
 
 The total is an upper bound. In 82.1 µs the card takes 82.1 µs × 49.3 MB/s =
 4,047 bytes, which is 98.8% of the 4,096-byte write FIFO, so the bound leaves

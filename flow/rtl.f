@@ -69,6 +69,5 @@ rtl/flash/flash_buffer.sv
 rtl/flash/flash_ctrl.sv
 rtl/top/board_ctrl.sv
 rtl/top/lane_reset_ctrl.sv
-rtl/lane/window_stage.sv
 rtl/top/lane.sv
 rtl/top/bubupo_top.sv

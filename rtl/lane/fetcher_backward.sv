@@ -4,7 +4,6 @@ module fetcher_backward (
   input  logic        clk,
   input  logic        rst,
   input  logic        live,
-  input  logic        live_next,
 
   // Ranges, and the head range's begin while head_seen is high
   input  logic        range_valid,
@@ -60,8 +59,6 @@ module fetcher_backward (
   logic       open_now;
   logic       other_range;
   range_t     entry;
-  logic       pop;
-  logic       keep;
 
   assign range_ready = !rst && queued != 3'd4;
   assign head_valid  = queued != 3'd0;
@@ -157,54 +154,37 @@ module fetcher_backward (
                         !(arriving && last_word) && (!held_next[3] || !stalled);
   assign word_address = {retire[3:0], 4'(top[5:2] - {3'd0, arriving})};
 
-  // Write every free lane of the landing word from top down. Bytes below the
-  // range may land too, but top never passes them.
-  logic [63:0] window_next;
-
-  always_comb begin
-    window_next = window;
-    for (int k = 0; k < 8; k++) begin
-      if (arriving && k[2] == top[2] && 2'(k) <= top[1:0] && 4'(top[1:0] - 2'(k)) < room) begin
-        window_next[8*k +: 8] = word_data[8*(k % 4) +: 8];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) window <= window_next;
-
-  // Present the window from registers, byte 0 just below the next position.
-  // The rotation ignores a range load, because the window is empty after one.
-  logic [2:0]  turn;
+  // Window to the consumer, byte 0 just below the position
   logic [63:0] reversed;
   logic [63:0] by4;
   logic [63:0] by2;
-  logic [63:0] view;
-  logic [3:0]  shown;
-  logic        loaded_next;
-
-  assign turn = position - take[2:0];
 
   for (genvar i = 0; i < 8; i++) begin : g_reverse
-    assign reversed[8*i +: 8] = window_next[8*(7-i) +: 8];
+    assign reversed[8*i +: 8] = window[8*(7-i) +: 8];
   end
 
-  assign by4         = turn[2] ? {reversed[31:0], reversed[63:32]} : reversed;
-  assign by2         = turn[1] ? {by4[47:0], by4[63:48]} : by4;
-  assign loaded_next = (loaded || need_load) && !pop;
+  assign by4   = position[2] ? {reversed[31:0], reversed[63:32]} : reversed;
+  assign by2   = position[1] ? {by4[47:0], by4[63:48]} : by4;
+  assign data  = position[0] ? {by2[55:0], by2[63:56]} : by2;
+  assign avail = (live && loaded) ? held : 4'd0;
 
+  // Write every free lane of the landing word from top down. Bytes below the
+  // range may land too, but top never passes them.
   always_ff @(posedge clk) begin
-    view <= turn[0] ? {by2[55:0], by2[63:56]} : by2;
-    if (rst) shown <= '0;
-    else     shown <= (live_next && loaded_next && !need_load) ? held_next : 4'd0;
+    for (int k = 0; k < 8; k++) begin
+      if (arriving && k[2] == top[2] && 2'(k) <= top[1:0] && 4'(top[1:0] - 2'(k)) < room) begin
+        window[8*k +: 8] <= word_data[8*(k % 4) +: 8];
+      end
+    end
   end
-
-  assign data  = view;
-  assign avail = shown;
 
   // Drop the head range at once. Lines of later ranges are kept when the
   // head's bottom line has already been read, which is the usual case.
   // Otherwise every line goes, and the prefetcher starts again at the new
   // head.
+  logic pop;
+  logic keep;
+
   assign pop  = next && queued != 3'd0;
   assign keep = loaded && finished && opening != 3'd0;
 

@@ -4,7 +4,6 @@ module fetcher_forward (
   input  logic        clk,
   input  logic        rst,
   input  logic        live,
-  input  logic        live_next,
   input  logic [22:0] published,
 
   // Byte window
@@ -109,43 +108,25 @@ module fetcher_forward (
                         (!held_next[3] || !stalled);
   assign word_address = {base + {3'd0, next_line}, next_word};
 
+  // Window to the consumer, rotated to the position
+  logic [63:0] by4;
+  logic [63:0] by2;
+
+  assign by4    = position[2] ? {window[31:0], window[63:32]} : window;
+  assign by2    = position[1] ? {by4[15:0], by4[63:16]} : by4;
+  assign data   = position[0] ? {by2[7:0], by2[63:8]} : by2;
+  assign avail  = live ? held : 4'd0;
+  assign offset = position;
+
   // Write every free lane of the landing word from the fill point on. Bytes
   // past the partial count may land too, but the fill point never covers them.
-  logic [63:0] window_next;
-
-  always_comb begin
-    window_next = window;
+  always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       if (arriving && k[2] == fill[2] && 2'(k) >= fill[1:0] && 4'(2'(k) - fill[1:0]) < room) begin
-        window_next[8*k +: 8] = word_data[8*(k % 4) +: 8];
+        window[8*k +: 8] <= word_data[8*(k % 4) +: 8];
       end
     end
   end
-
-  always_ff @(posedge clk) window <= window_next;
-
-  // Present the window rotated to the next position from registers, so that
-  // the consumer's take logic starts at a flop. The rotation ignores a seek,
-  // because the window is empty after one.
-  logic [2:0]  turn;
-  logic [63:0] by4;
-  logic [63:0] by2;
-  logic [63:0] view;
-  logic [3:0]  shown;
-
-  assign turn = position[2:0] + take[2:0];
-  assign by4  = turn[2] ? {window_next[31:0], window_next[63:32]} : window_next;
-  assign by2  = turn[1] ? {by4[15:0], by4[63:16]} : by4;
-
-  always_ff @(posedge clk) begin
-    view <= turn[0] ? {by2[7:0], by2[63:8]} : by2;
-    if (rst) shown <= '0;
-    else     shown <= (live_next && !seek_valid) ? held_next : 4'd0;
-  end
-
-  assign data   = view;
-  assign avail  = shown;
-  assign offset = position;
 
   // Next line to request, whole or as far as published
   logic [16:0] gap;

@@ -31,7 +31,7 @@ module output_stage
   logic [3:0][7:0] assembly;
 
   assign running       = status == ST_RUNNING;
-  assign beat_ready    = running && armed && (!wf_valid || wf_ready);
+  assign beat_ready    = !rst && running && armed && (!wf_valid || wf_ready);
   assign take_beat     = beat_valid && beat_ready;
   assign written_bytes = {words, 2'b00};
 

@@ -172,8 +172,8 @@ module window_copier
 
   assign load        = !cur_valid || finish;
   assign queue_ready = load;
-  assign inl_take    = !cur_from_fifo ? take : 3'd0;
-  assign lit_take    = cur_from_fifo ? take : 3'd0;
+  assign inl_take    = (!rst && !cur_from_fifo) ? take : 3'd0;
+  assign lit_take    = (!rst && cur_from_fifo) ? take : 3'd0;
 
   // A match beat doubles a reach of 1 to 3 after each beat. A reach below
   // NEAR doubles once the match has written twice the reach, since every

@@ -64,11 +64,7 @@ module fse_rebuilder
 
   // A zero literal frequency needs no queue slot, so it streams in while
   // the generator is busy.
-  logic active;
-
-  always_ff @(posedge clk) active <= !rst;
-
-  assign freq_ready = active && (busy ? collecting && (!is_literal || queue_room || freq.freq == 11'd0)
+  assign freq_ready = !rst && (busy ? collecting && (!is_literal || queue_room || freq.freq == 11'd0)
                                     : bank_free[freq.bank]);
   assign accept = freq_valid && freq_ready;
   assign starting = accept && !busy;

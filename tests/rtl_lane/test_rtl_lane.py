@@ -1,6 +1,6 @@
 """Lane data path testbenches: lint, the window copier alone, the dispatcher
-alone, the window stage alone, and the dispatcher to output stage path against
-the reference model. Set BUBUPO_FULL=1 for more seeds and larger vectors."""
+alone, and the dispatcher to output stage path against the reference model.
+Set BUBUPO_FULL=1 for more seeds and larger vectors."""
 
 import os
 import re
@@ -90,9 +90,6 @@ def test_lint():
     result = run(["verilator", "--lint-only", "-Wall", str(ROOT / "tb/lane/lint.vlt"), *SOURCES,
                   "--top-module", "lane_datapath"])
     assert result.returncode == 0, "lint warnings"
-    result = run(["verilator", "--lint-only", "-Wall", str(ROOT / "rtl/lane/window_stage.sv"),
-                  "--top-module", "window_stage"])
-    assert result.returncode == 0, "lint warnings in the window stage"
 
 
 COPIER_RUNS = [(1, 0.0), (2, 0.3), (3, 0.7)] + ([(s, 0.5) for s in range(4, 12)] if FULL else [])
@@ -127,40 +124,3 @@ def test_lane_other_vectors(seed):
     if not binary.exists():
         binary = verilate("lane_tb", "lane_datapath", SOURCES + [str(ROOT / "tb/lane/lane_tb.cpp")])
     check_bench(binary, vectors, seed, 0.4)
-
-
-@pytest.mark.parametrize("seed", [1, 2] + ([3, 4, 5, 6] if FULL else []))
-def test_window_stage(seed):
-    BUILD.mkdir(parents=True, exist_ok=True)
-    binary = verilate("window_stage_tb", "window_stage", [str(ROOT / "rtl/lane/window_stage.sv"),
-                                                          str(ROOT / "tb/lane/window_stage_tb.cpp")])
-    result = run([str(binary), str(seed), "400"])
-    counts = RESULT.findall(result.stdout)
-    assert counts, "testbench printed no pass line"
-    passed, failed = (int(n) for n in counts[-1])
-    assert result.returncode == 0 and failed == 0 and passed > 0, f"{failed} failed, {passed} passed"
-
-
-# Faults planted in a copy of the window stage, each of which the testbench must catch
-WINDOW_FAULTS = [
-    ("shift_by_low_bits", "pending_hot[k] = pending == 4'(k);", "pending_hot[k] = pending[1:0] == 2'(k);"),
-    ("take_kept_over_flush", "if (rst || flush) pending <= '0;", "if (rst) pending <= '0;"),
-    ("take_passed_at_once", "assign up_take = pending;", "assign up_take = take;"),
-    ("stopped_producer_ignored", "assign avail = (up_avail == 4'd0) ? 4'd0 : up_avail - pending;",
-     "assign avail = up_avail - pending;"),
-]
-
-
-@pytest.mark.parametrize("name,old,new", WINDOW_FAULTS, ids=[f[0] for f in WINDOW_FAULTS])
-def test_window_stage_catches_fault(name, old, new):
-    directory = BUILD / "faults" / name
-    directory.mkdir(parents=True, exist_ok=True)
-    text = (ROOT / "rtl/lane/window_stage.sv").read_text()
-    assert text.count(old) == 1, f"fault site for {name} not found once"
-    (directory / "window_stage.sv").write_text(text.replace(old, new))
-    binary = verilate(f"window_stage_{name}", "window_stage", [str(directory / "window_stage.sv"),
-                                                               str(ROOT / "tb/lane/window_stage_tb.cpp")])
-    result = run([str(binary), "1", "100"])
-    counts = RESULT.findall(result.stdout)
-    assert counts, "testbench printed no pass line"
-    assert result.returncode != 0 and int(counts[-1][1]) > 0, f"fault {name} was not caught"
