@@ -96,9 +96,10 @@ Met:
   each domain's reset alone with an access right after it ends, with the
   receive clock drifting between -100 and +100 ppm. The SDRAM, card, PHY and
   flash models report no timing or protocol violation.
-- The whole design packs into 73,221 of 83,640 LUTs (87.5%) and 152 of 208
-  EBRs (`runs/05`, commit `5c07882`, the RTL of this commit). Commit
-  `85719c7`, at 80.3%, placed and routed at both grades (`runs/04`).
+- The whole design packs into 67,172 of 83,640 LUTs (80.3%) and 152 of 208
+  EBRs and places and routes at both grades (`runs/04`, commit `85719c7`,
+  whose RTL differs from this commit's only by the lane reset sequencer's
+  settle state and the Ethernet units' separate reset registers).
 - Routed clock-domain crossings inside their bounds at both grades
   (`scripts/pins/check_crossings.py`, 13 clock pairs, `runs/02` to
   `runs/04`).
@@ -124,23 +125,26 @@ Open: see the known issues.
    eth_clk 142.09, emmc_clk 97.39). At grade 7 core_clk reaches 51.94 MHz,
    rgmii_rx_clk 100.04 and eth_clk 103.78 against 125 MHz, and sdram_clk
    (128.97) and emmc_clk (82.90) pass (`runs/04-ethernet-sdram-rework.md`).
-   core_clk is limited by the lane's data path, whose fetcher window and
-   decoder take were reworked after that run, and the receive domain by
-   its reset registers, which Yosys had merged into one. No floorplan keeps
-   a lane near its socket bank, no hold figure is recorded and only seed 1
-   has been routed.
-   The lane rework that followed brought the design to 87.5% of the LUTs,
-   and at that fill neither placer finished: the static placer stayed in
-   its strict legalisation at both grades and the HeAP placer found no
-   legal place for a flip-flop (`runs/05-lane-rework-does-not-place.md`).
-   The RTL of this commit has therefore not been placed. The window stages,
-   about 640 LUT4 a lane, are the area to give back first.
+   core_clk is limited by the lane's data path, from the fetcher's window
+   rotation through the decoder's take, and the receive domain by its reset
+   registers, which Yosys had merged into one and which this commit keeps
+   apart. No floorplan keeps a lane near its socket bank, no hold figure is
+   recorded and only seed 1 has been routed.
+   A lane rework (a registered reset per unit, window stages that register
+   each take toward the fetcher, and registered fetcher windows) took the
+   whole lane out of context from 68.93 to 99.56 MHz at grade 8 and from
+   58.32 to 88.47 MHz at grade 7, but brought the design to 87.5% of the
+   LUTs, and at that fill neither placer finished
+   (`runs/05-lane-rework-does-not-place.md`). It was taken back out of main
+   so that main stays placeable, and it is in the history (commits
+   `f38037e` and `8947113`) for a version that gives the window stages'
+   area back, about 640 LUT4 a lane.
 2. **Out-of-context timing misses.** Each unit must reach a third above its
    clock alone. The whole lane (`tb/lane/timing/time_lane.sh`) reaches
-   99.56 MHz at grade 8 and 88.47 MHz at grade 7 on seed 1 (93.35 and 85.65
-   on seed 2) against 100 MHz, limited by the forward decoder's FIFO count
-   through the literal FIFO to the copier and by the eMMC write FIFO into
-   the output writer. `eth_subsystem` meets every target at grade 8 (eth_clk 191.4 MHz)
+   68.93 MHz at grade 8 and 58.32 MHz at grade 7 on seed 1 against 100 MHz,
+   limited by the loop from the fetcher's position through its window
+   rotation and the consumer's take (the rework in known issue 1 reached
+   99.56 and 88.47 MHz). `eth_subsystem` meets every target at grade 8 (eth_clk 191.4 MHz)
    but reaches 158.9 to 160.7 MHz at grade 7 against 166 MHz, and
    `sdram_ring` reaches 191.5 and 162.8 MHz (seed 1) against 160 MHz, with
    seed 3 at 158.5 MHz at grade 7. Both are limited by inferred block RAMs,
@@ -155,14 +159,11 @@ Open: see the known issues.
    of which the SDRAM acknowledgement's is about 45 ns. After an SDRAM reset
    and then an eth reset, a socket not reset since refuses DATA until the
    host resets its lane, which the host does after RING_LOST anyway.
-4. **Unit sizes above the plan's estimates.** Per lane: fetcher 1,006 LUT4
-   (plan 250), lane data path about 2,715 LUT4-equivalents (1,800), LZFSE
-   unit 1,709 (2,700), eMMC engine 1,106 (900); the 8-byte windows and the
-   register read multiplexers are the largest parts. The lane's reset
-   copies, window stages and registered windows added about 640 LUT4 a lane
-   (whole lane out of context 5,914 LUT4 and 601 CCU2C, from 5,165 and 596),
-   and the data path's area guard in `tests/rtl_lane` moved from 2,680 to
-   2,785 with them. The shared Ethernet subsystem is about 5,400 (3,500).
+4. **Unit sizes above the plan's estimates.** Per lane: fetcher 1,038
+   LUT4-equivalents (plan 250), lane data path 2,615 (1,800), LZFSE unit
+   1,709 (2,700), eMMC engine 1,106 (900); the 8-byte windows and the
+   register read multiplexers are the largest remaining parts. The shared
+   Ethernet subsystem is about 5,400 (3,500).
 5. **Not yet run:** the smoke test on the synthesized netlist, the
    four-state Icarus run, the full-length rate runs (`--set full`) and the
    bitstream.

@@ -57,5 +57,6 @@ registers, the legaliser finds too few free slices whose control sets fit.
 The next step is to give back the area the window stages took: fold the
 take in hand into the fetcher's registered window, which already rotates by
 the position and the take, so that the 64-bit shifts in the stages go, and
-then route again. Until then `runs/04` holds the last routed result, and it
-predates the lane rework.
+then route again. The rework was taken back out of main, so that main
+stays placeable, and it remains in the history as commits `f38037e` and
+`8947113`. `runs/04` holds the last routed result of main's lane.
