@@ -96,10 +96,11 @@ Met:
   each domain's reset alone with an access right after it ends, with the
   receive clock drifting between -100 and +100 ppm. The SDRAM, card, PHY and
   flash models report no timing or protocol violation.
-- The whole design packs into 67,172 of 83,640 LUTs (80.3%) and 152 of 208
-  EBRs and places and routes at both grades (`runs/04`, commit `85719c7`,
-  whose RTL differs from this commit's only by the lane reset sequencer's
-  settle state and the Ethernet units' separate reset registers).
+- The whole design packs into 67,240 of 83,640 LUTs (80.4%) and 152 of 208
+  EBRs and routes at grade 8 (`runs/06`, the RTL of this commit). Commit
+  `85719c7`, which differs only by the lane reset sequencer's settle state
+  and the Ethernet units' separate reset registers, routed at both grades
+  (`runs/04`).
 - Routed clock-domain crossings inside their bounds at both grades
   (`scripts/pins/check_crossings.py`, 13 clock pairs, `runs/02` to
   `runs/04`).
@@ -125,6 +126,11 @@ Open: see the known issues.
    eth_clk 142.09, emmc_clk 97.39). At grade 7 core_clk reaches 51.94 MHz,
    rgmii_rx_clk 100.04 and eth_clk 103.78 against 125 MHz, and sdram_clk
    (128.97) and emmc_clk (82.90) pass (`runs/04-ethernet-sdram-rework.md`).
+   This commit's RTL, routed at grade 8 seed 2, gives core_clk 58.56,
+   rgmii_rx_clk 181.55, sdram_clk 121.11, eth_clk 118.71 (a miss through
+   the register master's status register) and emmc_clk 100.33 MHz
+   (`runs/06-main-after-revert.md`); its other seeds and grade 7 had not
+   finished routing.
    core_clk is limited by the lane's data path, from the fetcher's window
    rotation through the decoder's take, and the receive domain by its reset
    registers, which Yosys had merged into one and which this commit keeps
