@@ -46,7 +46,7 @@ still in its analytical placement at the time below.
 
 | Run | State when this record was written |
 |---|---|
-| static, grades 8 and 7, seeds 1 and 2 | strict legalisation, in it for more than 25 minutes |
+| static, grades 8 and 7, seeds 1 and 2 | strict legalisation, in it for more than 25 minutes; grade 8 seed 1, left running, was still in it after 85 minutes |
 | HeAP, grades 8 and 7, seed 1 | stopped, no legal place for a flip-flop |
 | HeAP without limit, grade 7, seed 1 | main analytical placer |
 

@@ -7,4 +7,8 @@ is the one whose sources the run used.
 | Record | Run | Outcome |
 |---|---|---|
 | `01-grade8-does-not-fit.md` | First full synthesis, packing and placement at grade 8 | 108.7% of the LUTs, placement impossible |
-| `02-grade8-placed.md` | After the area rework, grades 8 and 7 | 80% of the LUTs, placed; routed at grade 7, core_clk 45.95 MHz against 75 MHz, limited by the reset net |
+| `02-grade8-placed.md` | After the area rework, grades 8 and 7 | 80% of the LUTs; routed, core_clk 51.48 MHz at grade 8 and 45.95 MHz at grade 7 against 75 MHz, limited by the reset net |
+| `03-reset-copies.md` | Registered reset copies per lane and unit, grades 8 and 7 | core_clk 59.91 MHz at grade 8, now limited by the lane data path |
+| `04-ethernet-sdram-rework.md` | SDRAM and Ethernet timing rework | Every clock but core_clk meets grade 8; the receive domain's reset registers had been merged |
+| `05-lane-rework-does-not-place.md` | Lane reset tree, window stages, registered fetcher windows | 87.5% of the LUTs, neither placer finished; the rework was taken out of main |
+| `06-main-after-revert.md` | Main after the revert, grade 8 seed 2 routed | core_clk 58.56 and eth_clk 118.71 MHz miss; the other clocks meet |
