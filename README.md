@@ -97,13 +97,13 @@ Met:
   receive clock drifting between -100 and +100 ppm. The SDRAM, card, PHY and
   flash models report no timing or protocol violation.
 - The whole design packs into 67,240 of 83,640 LUTs (80.4%) and 152 of 208
-  EBRs and routes at grade 8 (`runs/06`, the RTL of this commit). Commit
+  EBRs and routes at both grades (`runs/06`, the RTL of this commit). Commit
   `85719c7`, which differs only by the lane reset sequencer's settle state
   and the Ethernet units' separate reset registers, routed at both grades
   (`runs/04`).
 - Routed clock-domain crossings inside their bounds at both grades
   (`scripts/pins/check_crossings.py`, 13 clock pairs, `runs/02` to
-  `runs/04`).
+  `runs/04` and `runs/06`).
 - Line coverage of `rtl/` by the CI set of the top-level testbench: 3,155
   of 3,391 points, 93.0%, and 2,087 of 2,218 branch arms, 94.1%
   (`make -C tb/top coverage` on commit `1ded10a`; the release target is 90%).
@@ -128,9 +128,11 @@ Open: see the known issues.
    (128.97) and emmc_clk (82.90) pass (`runs/04-ethernet-sdram-rework.md`).
    This commit's RTL, routed at grade 8 seed 2, gives core_clk 58.56,
    rgmii_rx_clk 181.55, sdram_clk 121.11, eth_clk 118.71 (a miss through
-   the register master's status register) and emmc_clk 100.33 MHz
-   (`runs/06-main-after-revert.md`); its other seeds and grade 7 had not
-   finished routing.
+   the register master's status register) and emmc_clk 100.33 MHz, and at
+   grade 7 seed 2 core_clk 53.23, rgmii_rx_clk 158.20 (pass), sdram_clk
+   103.65, eth_clk 113.60 and emmc_clk 80.24 (pass)
+   (`runs/06-main-after-revert.md`); seed 1 of both grades had not finished
+   routing.
    core_clk is limited by the lane's data path, from the fetcher's window
    rotation through the decoder's take, and the receive domain by its reset
    registers, which Yosys had merged into one and which this commit keeps

@@ -39,18 +39,33 @@ as before (17.08 ns, lane 6). Between the two seeds sdram_clk moved from
 145.58 to 121.11 MHz and eth_clk from 142.09 to 118.71 MHz, so the margins
 outside core_clk are thin and seed-dependent.
 
-## The other three runs
+## Routed, grade 7 seed 2
 
-They were still routing when this record was written and the session
-ended, so only their estimates after placement exist (grade 8 seed 1:
-core_clk 48.36 MHz; grade 7 seed 1: 40.34; grade 7 seed 2: 45.29, with
-rgmii_rx_clk at 126.60). No routed grade 7 figure of this commit exists,
-so `scripts/pins/check_crossings.py`, which takes one report of each
-grade, was not run on this commit.
+```
+Info: Max frequency for clock '$glbnet$rgmii_rxc_i$TRELLIS_IO_IN': 158.20 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$sdram_clk': 103.65 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock                   '$glbnet$eth_clk': 113.60 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                  '$glbnet$emmc_clk': 80.24 MHz (PASS at 52.00 MHz)
+ERROR: Max frequency for clock                  '$glbnet$core_clk': 53.23 MHz (FAIL at 75.00 MHz)
+```
+
+rgmii_rx_clk now meets grade 7 as well (100.04 MHz in `runs/04`). The
+sdram_clk path starts at the SDRAM domain's reset copy inside the ring's
+eth-side snapshot (`src_rst`), with 7.94 ns of its 9.65 ns in routing, so the
+ring store needs local reset registers like the Ethernet units.
+`scripts/pins/check_crossings.py` on the routed reports of grade 8 seed 2 and
+grade 7 seed 2 found all 13 clock pairs inside their bounds.
+
+## The other two runs
+
+Grade 8 seed 1 and grade 7 seed 1 were still routing when this record was
+written and the session ended, so only their estimates after placement
+exist (core_clk 48.36 and 40.34 MHz).
 
 ## What follows
 
 The register master's status register needs its reset taken out of the
-data logic, the lane its data path cut (`runs/05`) with less area, and a
+data logic, the ring store local reset registers, the lane its data path
+cut (`runs/05`) with less area, and a
 floorplan should keep each lane next to its socket bank so that the
 margins stop moving with the seed.

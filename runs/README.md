@@ -11,4 +11,4 @@ is the one whose sources the run used.
 | `03-reset-copies.md` | Registered reset copies per lane and unit, grades 8 and 7 | core_clk 59.91 MHz at grade 8, now limited by the lane data path |
 | `04-ethernet-sdram-rework.md` | SDRAM and Ethernet timing rework | Every clock but core_clk meets grade 8; the receive domain's reset registers had been merged |
 | `05-lane-rework-does-not-place.md` | Lane reset tree, window stages, registered fetcher windows | 87.5% of the LUTs, neither placer finished; the rework was taken out of main |
-| `06-main-after-revert.md` | Main after the revert, grade 8 seed 2 routed | core_clk 58.56 and eth_clk 118.71 MHz miss; the other clocks meet |
+| `06-main-after-revert.md` | Main after the revert, seed 2 routed at grades 8 and 7 | Grade 8: core_clk 58.56 and eth_clk 118.71 MHz miss, the rest meet; grade 7: rgmii_rx_clk now meets |
