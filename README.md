@@ -134,10 +134,12 @@ Open: see the known issues.
    (`runs/06-main-after-revert.md`); seed 1 of both grades had not finished
    routing.
    core_clk is limited by the lane's data path, from the fetcher's window
-   rotation through the decoder's take, and the receive domain by its reset
-   registers, which Yosys had merged into one and which this commit keeps
-   apart. No floorplan keeps a lane near its socket bank, no hold figure is
-   recorded and only seed 1 has been routed.
+   rotation through the decoder's take; sdram_clk at grade 7 by the ring
+   store's reset copy, which has no local registers yet; eth_clk by the
+   register master's status register. Keeping the receive domain's reset
+   registers apart is what took rgmii_rx_clk past 125 MHz at grade 7. No
+   floorplan keeps a lane near its socket bank, no hold figure is recorded,
+   and the margins move with the seed.
    A lane rework (a registered reset per unit, window stages that register
    each take toward the fetcher, and registered fetcher windows) took the
    whole lane out of context from 68.93 to 99.56 MHz at grade 8 and from
